@@ -218,7 +218,7 @@ reset             effect
 ================= ==================================================================================================
 ``rst_n``         clears every entry, wait slot, credit counter, the configuration and the BIST engine (a running
                   BIST is aborted and its status cleared). ``in_ready``, ``rs_req_ready``, ``eg_active`` and every
-                  valid output are low from the first ``core_clk`` edge after ``rst_n`` falls until the second edge
+                  valid output are low from the first ``core_clk`` edge after ``rst_n`` falls until at least the second edge
                   after it rises. Outstanding lookups are cancelled. The TAP is not affected.
 ``trst_n``        resets the TAP controller to Test-Logic-Reset and selects IDCODE. A running BIST and its status
                   are not affected, and the core keeps running.
