@@ -153,7 +153,7 @@ pending entry, a wait slot free                  ``hit`` (1); later ``released``
 pending entry, all eight wait slots taken        ``blocked`` (2), once; the fabric retries later
 ================================================ ======================================================================
 
-A hit or a blocked lookup requests a flush of the tail that it found. The id of a hit stays in use until its ``released`` response, so a hit lookup gets exactly two responses and every other lookup exactly one. Responses for one id keep their order. Responses for different ids come in no fixed order. ``rs_req_ready`` falls when the response queue cannot take a lookup's responses.
+A hit or a blocked lookup requests a flush of the tail that it found. When that tail leaves while the lookup is being resolved, the ``released`` response can follow the ``hit`` in the next cycle. The id of a hit stays in use until its ``released`` response, so a hit lookup gets exactly two responses and every other lookup exactly one. Responses for one id keep their order. Responses for different ids come in no fixed order. ``rs_req_ready`` falls when the response queue cannot take a lookup's responses.
 
 A fall of ``eg_active`` (a core reset) cancels every lookup that has been accepted and not fully answered. The fabric must free those ids, and send the lookups again after ``eg_active`` rises.
 
