@@ -43,7 +43,7 @@ port           dir   width meaning
 ``in_stream``  in    4     stream tag
 ============== ===== ===== =====================================================================
 
-``in_ready`` comes from a register and does not depend on ``in_valid`` in the same cycle. A beat with no byte enabled is accepted and has no effect. A beat whose line address is all ones (``in_addr[45:6]`` = ``40'hff_ffff_ffff``) is a configuration packet and is consumed by the block (see Configuration).
+``in_ready`` comes from a register and does not depend on ``in_valid`` in the same cycle. It is low while fewer than three entries are free, while a configuration packet or a BIST start is waiting, and in the cycle after a configuration packet is accepted. A beat with no byte enabled is accepted and has no effect. A beat whose line address is all ones (``in_addr[45:6]`` = ``40'hff_ffff_ffff``) is a configuration packet and is consumed by the block (see Configuration).
 
 Egress (east edge)
 ~~~~~~~~~~~~~~~~~~
@@ -111,7 +111,7 @@ A flush is requested for an entry when:
 * a configuration packet or a BIST start is waiting (every entry),
 * combining is disabled (every entry, at allocation).
 
-A flush requested for an entry of a strict stream is passed on to every older entry of the same stream, one link per cycle.
+A flush requested for an entry of a strict stream is passed on to every older entry of the same stream, one link per cycle for the whole array.
 
 The timer makes the first write of a line visible in bounded time even when the line is written over and over. A write accepted in cycle ``t`` to an otherwise idle block reaches the east ports by cycle ``t + timeout + 10``, when credits are available and no earlier line of its stream or its line is waiting.
 
@@ -153,7 +153,7 @@ pending entry, a wait slot free                  ``hit`` (1); later ``released``
 pending entry, all eight wait slots taken        ``blocked`` (2), once; the fabric retries later
 ================================================ ======================================================================
 
-A hit or a blocked lookup requests a flush of the tail that it found. When that tail leaves while the lookup is being resolved, the ``released`` response can follow the ``hit`` in the next cycle. The id of a hit stays in use until its ``released`` response, so a hit lookup gets exactly two responses and every other lookup exactly one. Responses for one id keep their order. Responses for different ids come in no fixed order. ``rs_req_ready`` falls when the response queue cannot take a lookup's responses.
+A hit or a blocked lookup requests a flush of the tail that it found. When that tail leaves while the lookup is being resolved, the lookup still takes a wait slot (or is answered ``blocked`` when none is free), and its ``released`` response can follow the ``hit`` at once. The id of a hit stays in use until its ``released`` response, so a hit lookup gets exactly two responses and every other lookup exactly one. Responses for one id keep their order. Responses for different ids come in no fixed order. ``rs_req_ready`` falls when the response queue cannot take a lookup's responses.
 
 A fall of ``eg_active`` (a core reset) cancels every lookup that has been accepted and not fully answered. The fabric must free those ids, and send the lookups again after ``eg_active`` rises.
 

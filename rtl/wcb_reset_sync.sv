@@ -20,7 +20,22 @@ module wcb_reset_sync (
     end
   end
 
-  // In scan the tester drives the reset straight from the pin.
-  assign rst_sync_n = scan_mode ? rst_n : stage2_q;
+  // In scan the tester drives the reset straight from the pin. The bypass is built from
+  // library cells because synthesis otherwise adds a consensus term that joins the raw
+  // reset to the synchronized one in functional mode.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_scan_mode_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n),
+    .B1 (scan_mode_n),
+    .B2 (stage2_q),
+    .Y  (rst_sync_n)
+  );
 
 endmodule
