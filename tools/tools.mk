@@ -1,0 +1,49 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+THREADS ?= 8
+
+# A layout script runs as $(PNR) SCRIPT.tcl: OpenROAD commands in batch, exiting at its end.
+PNR = $(LAYPNR) -no_init -threads $(THREADS) -exit
+SIM = $(POPPY) sim
+
+# LIBRARIES
+ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+MACRO_LIB = $(ASAP7_LIB)/fakeregfile_64x64.lib
+
+# SYNTHESIS
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_DIR = build/synth
+
+.PHONY: synth eqcheck
+synth: $(SYNTH_DIR)/wcb.v
+
+$(SYNTH_DIR)/wcb.v: tools/synth.tcl design.json $(RTL_FILES) constraints/wcb_func.sdc constraints/wcb_common.sdc
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -h 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# folder of the synthesis run with its inputs one level down. The scan outputs, which only the
+# scanned netlist drives, are compared in neither design.
+EQ_NETLIST ?= $(SYNTH_DIR)/wcb.v
+EQ_ROOT = $(realpath $(SYNTH_DIR))
+EQ_DIR = $(EQ_ROOT)/eqcheck
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQ_LIBERTY = [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS) $(MACRO_LIB),'$(lib)'))]
+
+eqcheck: $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)
+	$(GATESYN) ref --top wcb $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIB)) --remove-port scan_out \
+	    --findings $(EQ_DIR)/findings.txt -o $(EQ_DIR)/ref.v $(RTL_FILES)
+	python3 tools/eqcheck/remove_ports.py $(EQ_NETLIST) $(EQ_DIR)/wcb.v --top wcb --port scan_out
+	sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/job.yaml.in > $(EQ_DIR)/job.yaml
+	cd $(EQ_ROOT) && $(EQCHECK) --config eqcheck/job.yaml
