@@ -18,7 +18,7 @@ MACRO_LIB = $(ASAP7_LIB)/fakeregfile_64x64.lib
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_DIR = build/synth
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 synth: $(SYNTH_DIR)/wcb.v
 
 $(SYNTH_DIR)/wcb.v: tools/synth.tcl design.json $(RTL_FILES) constraints/wcb_func.sdc constraints/wcb_common.sdc
@@ -39,7 +39,7 @@ empty :=
 space := $(empty) $(empty)
 EQ_LIBERTY = [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS) $(MACRO_LIB),'$(lib)'))]
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)
 	$(GATESYN) ref --top wcb $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIB)) --remove-port scan_out \
