@@ -1,0 +1,71 @@
+include = "signoff/wcb.limits.toml"
+design = "design.json"
+
+[vars]
+layout = "build/layout/wcb"
+
+[files]
+synth = "build/synth/wcb.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/wcb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wcb_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/wcb_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/wcb_bist.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted after the floorplan, and the RTL ties the scan outputs low"
+
+[[allow]]
+what = "latch"
+names = ["lockup_*"]
+reason = "lockup latches where a chain crosses between clock tree branches or into the tck flops"
+
+# POWER
+[power]
+workload = "test=workload"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_run"]
+reason = "the TAP's BIST run bit enters the core through u_run_sync, and a run starts on its rise"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.status"]
+reason = "each BIST status bit enters the tck domain through its own u_status_sync stage, and the bits change only at the start and end of a run"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the core reset is asserted asynchronously and released through u_reset_sync and u_port_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in scan the tester drives every core register's clear from the pin through the scan-mode bypass, with the clocks stopped"
