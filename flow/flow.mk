@@ -1,0 +1,65 @@
+# LAYOUT
+# Each stage runs one script of flow/ and leaves a database and a DEF in the layout folder.
+# Stages depend on the contents of the files they read: a file's stamp holds its hash and is
+# rewritten only when that changes, so a touched but unchanged file reruns nothing.
+LAYOUT_DIR ?= build/layout
+SYNTH_NETLIST ?= build/synth/wcb.v
+OPENROAD ?= openroad
+THREADS ?= 8
+LAYOUT_SDC = $(sort $(wildcard constraints/wcb_*.sdc))
+export LAYOUT_DIR SYNTH_NETLIST
+
+layout_stamp = $(patsubst %,$(LAYOUT_DIR)/stamps/%.sha256,$(1))
+
+$(LAYOUT_DIR)/stamps/%.sha256: %
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+# A stage's log keeps the tool's output, and its tail is shown when the stage fails.
+define layout_stage
+	@mkdir -p $(LAYOUT_DIR)
+	$(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || (tail -30 $(LAYOUT_DIR)/$(1).log; exit 1)
+endef
+
+.PHONY: floorplan pdn scan_replace place_global scan_stitch place_detail place layout_pictures check_floorplan
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+pdn: $(LAYOUT_DIR)/2_pdn.odb
+scan_replace: $(LAYOUT_DIR)/3_scan_replace.odb
+place_global: $(LAYOUT_DIR)/4_place_global.odb
+scan_stitch: $(LAYOUT_DIR)/5_scan_stitch.odb
+place_detail: $(LAYOUT_DIR)/6_place_detail.odb
+place: place_detail
+layout_pictures: $(LAYOUT_DIR)/layout.png
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(call layout_stamp,flow/floorplan.tcl flow/settings.tcl $(SYNTH_NETLIST))
+	$(call layout_stage,floorplan)
+
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(call layout_stamp,flow/pdn.tcl flow/settings.tcl)
+	$(call layout_stage,pdn)
+
+$(LAYOUT_DIR)/3_scan_replace.odb: $(LAYOUT_DIR)/2_pdn.odb $(call layout_stamp,flow/scan_replace.tcl flow/settings.tcl)
+	$(call layout_stage,scan_replace)
+
+$(LAYOUT_DIR)/4_place_global.odb: $(LAYOUT_DIR)/3_scan_replace.odb \
+    $(call layout_stamp,flow/place_global.tcl flow/settings.tcl $(LAYOUT_SDC))
+	$(call layout_stage,place_global)
+
+$(LAYOUT_DIR)/5_scan_stitch.odb: $(LAYOUT_DIR)/4_place_global.odb $(call layout_stamp,flow/scan_stitch.tcl flow/settings.tcl)
+	$(call layout_stage,scan_stitch)
+
+$(LAYOUT_DIR)/6_place_detail.odb: $(LAYOUT_DIR)/5_scan_stitch.odb \
+    $(call layout_stamp,flow/place_detail.tcl flow/settings.tcl $(LAYOUT_SDC))
+	$(call layout_stage,place_detail)
+
+# Pictures come from the open viewer, which reads the DEF, not the database.
+$(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/6_place_detail.odb $(call layout_stamp,flow/picture.tcl flow/settings.tcl)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture.tcl \
+	    > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -30 $(LAYOUT_DIR)/picture.log; exit 1)
+
+# The check holds a stage's placement to the floorplan and scan targets, by default the last.
+CHECK_STAGE ?= 6_place_detail
+check_floorplan: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
+	PLACED_DEF=$(LAYOUT_DIR)/$(CHECK_STAGE).def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	    > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|[0-9]+ passed)' $(LAYOUT_DIR)/check_floorplan.log; exit $$status

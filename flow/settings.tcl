@@ -1,0 +1,122 @@
+# PATHS
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set design wcb
+set layout_dir $project_dir/build/layout
+if {[info exists ::env(LAYOUT_DIR)]} {
+    set layout_dir [file normalize $::env(LAYOUT_DIR)]
+}
+set netlist $project_dir/build/synth/wcb.v
+if {[info exists ::env(SYNTH_NETLIST)]} {
+    set netlist [file normalize $::env(SYNTH_NETLIST)]
+}
+
+# LIBRARIES
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lef $platform_dir/lef/fakeregfile_64x64.lef
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+        lappend slow_libs [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+    }
+}
+lappend slow_libs $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+set rc_script $platform_dir/setRC.tcl
+
+# MODES
+# Each mode is timed in a scene of its own at the slow corner, and reported in this order.
+set modes {func bist shift capture}
+foreach mode $modes {
+    set mode_sdc($mode) $project_dir/constraints/wcb_$mode.sdc
+}
+
+# FLOORPLAN
+set core_utilization 0.52         ;# cells after scan replacement plus macros, over the core
+set core_aspect 1.4               ;# height over width
+set core_margin 2.16              ;# die edge to core, eight rows
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set macro_master fakeregfile_64x64
+set macro_halo 2.0                ;# rows cut around each macro
+set macro_gap_max 4.0             ;# between stacked macros, all of it halo
+set macro_grid_x 0.432            ;# sites, M3 and M5 tracks together
+set macro_grid_y 0.048            ;# M4 tracks, so the macro pins sit on them
+set pin_channel 4.0               ;# free of cells west of each column's pin edge
+set column_clearance 3.0          ;# between the east column and the M7 band
+
+# Macro columns, south to north. The west column is nearest the entry array and holds the
+# mask macro in its middle slot. Byte lanes 2j and 2j+1 sit side by side, so both columns
+# step through the data in byte order and each pair enters the west edge at one height.
+set macro_columns {
+    {u_data0 u_data2 u_mask u_data4 u_data6}
+    {u_data1 u_data3 {}     u_data5 u_data7}
+}
+
+# M7 band for the die's fabric spine: a third of the core width at the east side, over the
+# egress, where north-south demand is lowest. It holds no metal of ours, power vias included.
+set m7_band_fraction [expr {1.0 / 3.0}]
+set m7_band_east_margin 1.0
+
+# Taps follow the kit's conventions.
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PINS
+set side_pin_layers {M4 M6}       ;# west and east edges
+set south_pin_layer M5
+set west_lane_ports {in_data in_be}
+set east_lane_ports {eg_dat_data eg_req_mask}
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}  ;# pitch at its densest
+set m7_strap {width 0.544 spacing 0.48 pitch 10.8 offset 1.0}
+set m8_strap {width 1.6 spacing 3.4 pitch 10.0 offset 2.0}
+set m9_strap {width 1.6 spacing 3.4 pitch 10.0 offset 2.0}
+set bump_pitch 50.0
+set bump_pad 16.0
+# Each east-west wire over a macro column has only M6. The crossing of the west column as
+# first drawn is about 950 wires, and may take at most half of the M6 tracks there.
+set column_crossing_wires 950
+set column_crossing_share 0.5
+set cut_pitch_m6_m7 {0.34 0.08}
+set cut_pitch_m8_m9 0.114
+
+# SCAN
+set chain_count 16
+set chain_tolerance 10
+set scan_flop_map {
+    DFFHQNx1 SDFHx1  DFFHQNx2 SDFHx2  DFFHQNx3 SDFHx3
+    DFFLQNx1 SDFLx1  DFFLQNx2 SDFLx2  DFFLQNx3 SDFLx3
+}
+set scan_mux_master AO22x1_ASAP7_75t_R
+set scan_en_inverter INVx2_ASAP7_75t_R
+set lockup_master DLLx1_ASAP7_75t_R
+set sync_first_stage_pattern {*stage1_q*}
+set scan_strip_width 3.0
+
+# CLOCK TREE
+# Top branches of the core_clk tree, as fractions of the core, in the order the scan
+# sequence visits them. A chain that passes from one to the next takes a lockup latch.
+set clock_branches {
+    {0.0 0.0 0.5 0.5}
+    {0.0 0.5 0.5 1.0}
+    {0.5 0.5 1.0 1.0}
+    {0.5 0.0 1.0 0.5}
+}
+
+# PLACEMENT
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHL* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
+    SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL}
+set place_density 0.62
+set place_seed 1
+set max_fanout 32
+set signal_layers M2-M7
+set clock_layers M4-M7
