@@ -87,7 +87,7 @@ Writes
 Combining
 ~~~~~~~~~
 
-The block holds up to ``ENTRIES`` pending lines (64 in this design; the plan records the value). Each entry holds one line address, one stream, its data and its byte mask. A beat either merges into an entry or allocates a new one, at the lowest free entry number.
+The block holds up to 52 pending lines (``ENTRIES``, set in the plan from the cell count). Each entry holds one line address, one stream, its data and its byte mask. A beat either merges into an entry or allocates a new one, at the lowest free entry number.
 
 A beat of stream ``s`` to line ``X`` merges into the entry that is the tail of line ``X`` (its youngest entry) only when all of these hold:
 

@@ -2,7 +2,7 @@
 package wcb_pkg;
 
   // SIZES
-  parameter int ENTRIES = 64;
+  parameter int ENTRIES = 52;
   localparam int ROW_BITS = 6;
   localparam int COUNT_BITS = 7;          // 0 to ENTRIES
   localparam int LINE_BITS = 40;
