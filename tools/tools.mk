@@ -47,3 +47,28 @@ equivalence: $(EQ_NETLIST)
 	python3 tools/eqcheck/remove_ports.py $(EQ_NETLIST) $(EQ_DIR)/wcb.v --top wcb --port scan_out
 	sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/job.yaml.in > $(EQ_DIR)/job.yaml
 	cd $(EQ_ROOT) && $(EQCHECK) --config eqcheck/job.yaml
+
+# FOUR-STATE CHECK
+# The RTL and a netlist start from unknown registers, and every control output must be known
+# once both resets have been held. The self-test leaves the resets high, so the check must fail.
+XCHECK_DIR = build/checks/xcheck
+XCHECK_NETLIST ?= $(LAYOUT_DIR)/5_scan_stitch.v
+XCHECK_BENCH = sim/fakeregfile_64x64.sv tests/xcheck_tb.sv --top xcheck_tb --threads 4 -nospecify
+
+define xcheck_run
+$(SIM) -f $(XCHECK_DIR)/cells.f $(2) $(XCHECK_BENCH) $(3) > $(XCHECK_DIR)/$(1).log 2>&1; \
+status=$$?; verdict=$$(grep -o -m1 -E '(PASS|FAIL) xcheck.*' $(XCHECK_DIR)/$(1).log); \
+echo "$${verdict:-FAIL xcheck: no verdict in $(XCHECK_DIR)/$(1).log} ($(1))"
+endef
+
+.PHONY: xcheck xcheck_self_test
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	python3 scripts/cell_models.py $(XCHECK_DIR)/cells > $(XCHECK_DIR)/cells.f
+	$(call xcheck_run,rtl,$(RTL_FILES)); [ $$status -eq 0 ] && [[ "$$verdict" == PASS* ]]
+	$(call xcheck_run,netlist,$(XCHECK_NETLIST)); [ $$status -eq 0 ] && [[ "$$verdict" == PASS* ]]
+
+xcheck_self_test:
+	mkdir -p $(XCHECK_DIR)
+	python3 scripts/cell_models.py $(XCHECK_DIR)/cells > $(XCHECK_DIR)/cells.f
+	$(call xcheck_run,self_test,$(RTL_FILES),+skip_reset); [ $$status -ne 0 ] && [[ "$$verdict" == FAIL\ xcheck:\ control* ]]
