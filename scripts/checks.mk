@@ -1,0 +1,44 @@
+# PROJECT CHECKS
+CHECKS_DIR = build/checks
+SCAN_NETLIST ?= $(LAYOUT_DIR)/5_scan_stitch.v
+FIGURES_DEF ?= $(firstword $(wildcard $(LAYOUT_DIR)/wcb.def) $(LAYOUT_DIR)/6_place_detail.def)
+
+.PHONY: checks checks_self_test scan_shift scan_shift_self_test figures figures_self_test
+
+# Every check runs even when an earlier one fails.
+checks:
+	status=0; for target in scan_shift xcheck figures; do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; done; \
+	    exit $$status
+
+checks_self_test:
+	status=0; for target in scan_shift_self_test xcheck_self_test figures_self_test; do \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; done; exit $$status
+
+# SCAN SHIFT
+scan_shift:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(LAYOUT_DIR)/chains.txt \
+	    --out $(CHECKS_DIR)/scan_shift --threads $(THREADS) | tee $(CHECKS_DIR)/scan_shift.log
+
+# The self-test cuts chain 5 short in a copy of the netlist, and the check must find it.
+scan_shift_self_test:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(LAYOUT_DIR)/chains.txt \
+	    --out $(CHECKS_DIR)/scan_shift --threads $(THREADS) --self-test > $(CHECKS_DIR)/scan_shift_self_test.log; \
+	    status=$$?; grep -E '^(self-test|FAIL chain 5|FAIL scan_shift)' $(CHECKS_DIR)/scan_shift_self_test.log; \
+	    [ $$status -ne 0 ] && grep -q '^FAIL chain 5:' $(CHECKS_DIR)/scan_shift_self_test.log && \
+	    ! grep -q '^FAIL chain [0-46-9]' $(CHECKS_DIR)/scan_shift_self_test.log
+
+# LAYOUT FIGURES
+figures:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/design_figures.py $(FIGURES_DEF) | tee $(CHECKS_DIR)/figures.log; status=$$?; \
+	    LAYOUT_DEF=$(FIGURES_DEF) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/clock_figures.tcl \
+	    > $(CHECKS_DIR)/clock_figures.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/clock_figures.log || echo "FAIL clock figures: no verdict"; \
+	    exit $$status
+
+# The small layout in tests/cases breaks every limit of the layout figures.
+figures_self_test:
+	python3 scripts/design_figures.py tests/cases/figures_bad.def; status=$$?; \
+	    [ $$status -ne 0 ] && [ "$$(python3 scripts/design_figures.py tests/cases/figures_bad.def | grep -c '^FAIL')" -eq 4 ]
