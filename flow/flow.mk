@@ -22,6 +22,7 @@ define layout_stage
 endef
 
 .PHONY: floorplan pdn scan_replace place_global scan_stitch place_detail place layout_pictures check_floorplan
+.PHONY: cts route_global route_detail eco finish gds layout
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
@@ -51,6 +52,38 @@ $(LAYOUT_DIR)/5_scan_stitch.odb: $(LAYOUT_DIR)/4_place_global.odb $(call layout_
 $(LAYOUT_DIR)/6_place_detail.odb: $(LAYOUT_DIR)/5_scan_stitch.odb \
     $(call layout_stamp,flow/place_detail.tcl flow/settings.tcl $(LAYOUT_SDC))
 	$(call layout_stage,place_detail)
+
+cts: $(LAYOUT_DIR)/7_cts.odb
+route_global: $(LAYOUT_DIR)/8_route_global.odb
+route_detail: $(LAYOUT_DIR)/9_route_detail.odb
+eco: $(LAYOUT_DIR)/10_eco.odb
+finish: $(LAYOUT_DIR)/11_finish.odb
+gds: $(LAYOUT_DIR)/wcb.gds
+layout: gds
+
+$(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/6_place_detail.odb $(call layout_stamp,flow/cts.tcl flow/settings.tcl $(LAYOUT_SDC))
+	$(call layout_stage,cts)
+
+$(LAYOUT_DIR)/8_route_global.odb: $(LAYOUT_DIR)/7_cts.odb \
+    $(call layout_stamp,flow/route_global.tcl flow/settings.tcl $(LAYOUT_SDC))
+	$(call layout_stage,route_global)
+
+$(LAYOUT_DIR)/9_route_detail.odb: $(LAYOUT_DIR)/8_route_global.odb \
+    $(call layout_stamp,flow/route_detail.tcl flow/settings.tcl)
+	$(call layout_stage,route_detail)
+
+$(LAYOUT_DIR)/10_eco.odb: $(LAYOUT_DIR)/9_route_detail.odb $(call layout_stamp,flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC))
+	$(call layout_stage,eco)
+
+# The final DEF and netlist are named after the design, for sign-off and the hand-off views.
+$(LAYOUT_DIR)/11_finish.odb: $(LAYOUT_DIR)/10_eco.odb $(call layout_stamp,flow/finish.tcl flow/settings.tcl)
+	$(call layout_stage,finish)
+
+# The GDS merge runs in KLayout's Python module, from the final DEF and the kit's cell layouts.
+PYTHON_EXE ?= python3
+$(LAYOUT_DIR)/wcb.gds: $(LAYOUT_DIR)/11_finish.odb $(call layout_stamp,flow/stream_gds.py)
+	$(PYTHON_EXE) flow/stream_gds.py --def $(LAYOUT_DIR)/wcb.def --out $@ \
+	    > $(LAYOUT_DIR)/stream_gds.log 2>&1 || (tail -30 $(LAYOUT_DIR)/stream_gds.log; exit 1)
 
 # Pictures come from the open viewer, which reads the DEF, not the database.
 $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/6_place_detail.odb $(call layout_stamp,flow/picture.tcl flow/settings.tcl)

@@ -120,3 +120,46 @@ set place_seed 1
 set max_fanout 32
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# CORNERS
+# Hold is repaired at the fast corner beside setup at the slow one. The macro has one typical
+# view, which serves both corners. The kit has two releases of one fast file, and the earlier
+# one matches the slow set.
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+        lappend fast_libs [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib*]] 0]
+    }
+}
+lappend fast_libs $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+set corners {ss ff}
+
+# CLOCK TREE SYNTHESIS
+set port_buffer BUFx2_ASAP7_75t_R
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_branch_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_wire_layer M5
+set clock_sink_cluster 24
+set clock_sink_diameter 30
+set macro_clock_pins {wclk rclk}
+set setup_margin 10               ;# ps, for the wires still to come
+set hold_margin 10                ;# ps
+# The macros' inputs need 50 ps of hold at every corner. The kit's delay cells, barred from
+# placement with the other weak cells, are freed for the hold repairs after it.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ROUTING
+set routing_layers M2-M7
+# Global route capacity held back by layer. M6 is the only east-west layer over the macro
+# columns and carries the planned crossing, so less of it is held back.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.25}
+set route_seed 1
+set diode_master ""               ;# the kit has no diode cell and no antenna rules
+
+# FINISH
+# Each threshold voltage has its own implant, so each gets fillers of its own flavour.
+set filler_masters {}
+foreach vt {R L SL} {
+    lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

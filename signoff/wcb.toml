@@ -46,6 +46,29 @@ reason = "lockup latches where a chain crosses between clock tree branches or in
 # POWER
 [power]
 workload = "test=workload"
+# Bump feed points on the M9 straps of each net, from the power grid stage (bumps.tsv).
+sources.VDD = [
+    ["M9", 14.160, 7.080],
+    ["M9", 4.160, 7.080],
+    ["M9", 104.160, 7.080],
+    ["M9", 114.160, 7.080],
+    ["M9", 54.160, 57.080],
+    ["M9", 64.160, 57.080],
+    ["M9", 14.160, 107.080],
+    ["M9", 4.160, 107.080],
+    ["M9", 104.160, 107.080],
+    ["M9", 114.160, 107.080],
+    ["M9", 54.160, 157.080],
+    ["M9", 64.160, 157.080],
+]
+sources.VSS = [
+    ["M9", 59.160, 7.080],
+    ["M9", 9.160, 57.080],
+    ["M9", 109.160, 57.080],
+    ["M9", 59.160, 107.080],
+    ["M9", 9.160, 157.080],
+    ["M9", 109.160, 157.080],
+]
 
 # CROSSINGS
 [[crossing]]

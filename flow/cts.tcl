@@ -1,0 +1,307 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+foreach lib [concat $slow_libs [lrange $fast_libs 0 end-1]] {
+    read_liberty $lib
+}
+read_db $layout_dir/6_place_detail.odb
+foreach mode $modes {
+    read_sdc -mode $mode $mode_sdc($mode)
+    define_scene ${mode}_ss -mode $mode -liberty $slow_libs
+    define_scene ${mode}_ff -mode $mode -liberty $fast_libs
+}
+set_mode [lindex $modes 0]
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc location_of {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# PORT BUFFERS
+# Every port that switches meets a buffer first. The clocks get theirs from the tree, and the
+# scan controls, which are held in every mode, keep their buffer trees from placement. The scan
+# muxes are kept from the repairs, and a scan input that meets one directly would stay bare, so
+# the mark is lifted for this step.
+set kept {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend kept $inst
+        }
+    }
+}
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
+detailed_placement
+
+# MACRO CLOCK PINS
+# The tree builder puts macros on a tree of their own, clocked well apart from the flops. Their
+# clock pins leave the net for the build and are hung on the register tree afterwards.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin $macro_clock_pins {
+        set iterm [$inst findITerm $pin]
+        lappend macro_pins [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+
+# TOP OF THE CORE_CLK TREE
+# A root buffer just inside the south edge under the clock pin drives one branch buffer for each
+# region of clock_branches, at the middle of its sinks. The scan chains put a lockup latch where
+# they pass from one region to the next, so every sink of a region hangs below its own branch.
+set core [$block getCoreArea]
+set clock_net [[$block findBTerm core_clk] getNet]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {[$core yMin] + round(2 * $row_height * $dbu)}]
+
+proc make_buffer {name master_name x y input_net} {
+    global block db
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    set output_net [odb::dbNet_create $block $name]
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $output_net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $output_net
+}
+
+set root_net [make_buffer clock_root $clock_root_buffer $root_x $root_y $clock_net]
+
+set branch_count [llength $clock_branches]
+for {set index 0} {$index < $branch_count} {incr index} {
+    set region_sinks($index) {}
+}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clock_root"} {
+        continue
+    }
+    lassign [location_of $iterm] x y
+    set fraction_x [expr {double($x - [$core xMin]) / [$core dx]}]
+    set fraction_y [expr {double($y - [$core yMin]) / [$core dy]}]
+    set region 0
+    foreach branch $clock_branches {
+        lassign $branch x0 y0 x1 y1
+        if {$fraction_x >= $x0 && $fraction_x <= $x1 && $fraction_y >= $y0 && $fraction_y <= $y1} {
+            break
+        }
+        incr region
+    }
+    lappend region_sinks($region) $iterm
+}
+
+set branch_nets {}
+for {set index 0} {$index < $branch_count} {incr index} {
+    set sinks $region_sinks($index)
+    if {![llength $sinks]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+        lassign [location_of $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set branch_net [make_buffer clock_branch_$index $clock_branch_buffer \
+        [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}] $root_net]
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $branch_net
+    }
+    lappend branch_nets [$branch_net getName]
+    puts "clock branch $index: [llength $sinks] sinks"
+}
+detailed_placement
+
+# GATED BRANCHES
+# Each clock gate's output gets its tree first, deepest gates first, so that the trees above see
+# the delay below every gate and balance the gated registers against the free ones.
+proc gate_depth {inst} {
+    set depth 1
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [set driver [driver_of $net]] ne ""} {
+        set driver_inst [$driver getInst]
+        if {[[$driver_inst getMaster] findMTerm GCLK] ne "NULL"} {
+            incr depth
+            set net [[$driver_inst findITerm CLK] getNet]
+        } elseif {[regexp {^clock_(root|branch)} [$driver_inst getName]]} {
+            set net [[$driver_inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return $depth
+}
+set gated {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL"} {
+            lappend gated [list [gate_depth $inst] [$net getName]]
+        }
+    }
+}
+set gated_nets [lmap entry [lsort -integer -decreasing -index 0 $gated] {lindex $entry 1}]
+set deepest [expr {[llength $gated] ? [lindex [lsort -integer -decreasing -index 0 $gated] 0 0] : 0}]
+puts "[llength $gated_nets] gated clock nets, deepest gate level $deepest"
+
+set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_sink_cluster -sink_clustering_max_diameter $clock_sink_diameter]
+for {set level $deepest} {$level >= 1} {incr level -1} {
+    set nets [lmap entry $gated {expr {[lindex $entry 0] == $level ? [lindex $entry 1] : [continue]}}]
+    clock_tree_synthesis {*}$tree_options -clk_nets $nets
+}
+
+# BRANCHES, ROOT AND TCK
+clock_tree_synthesis {*}$tree_options -clk_nets $branch_nets
+clock_tree_synthesis {*}$tree_options -clk_nets [list [$root_net getName]]
+set tck_net [[$block findBTerm tck] getNet]
+clock_tree_synthesis {*}$tree_options -clk_nets [list [$tck_net getName]]
+
+# MACROS ON THE REGISTER TREE
+# Each macro's two clock pins get a buffer of their own beside the leaf buffer nearest to them,
+# on that buffer's input, so that the macro is clocked with the flops of its leaf.
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [$master findMTerm GCLK] eq "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+set leaves {}
+set pending [list $root_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {[drives_registers $output]} {
+            lappend leaves $inst
+        }
+        lappend pending $output
+    }
+}
+puts "[llength $leaves] leaf buffers on the ungated core_clk tree"
+set macro_index 0
+foreach entry $macro_pins {
+    lassign $entry iterm old_net
+    set inst [$iterm getInst]
+    if {[info exists macro_clock_net([$inst getName])]} {
+        $iterm connect $macro_clock_net([$inst getName])
+        continue
+    }
+    lassign [location_of $iterm] x y
+    set nearest ""
+    set best 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    lassign [$nearest getLocation] leaf_x leaf_y
+    set net [make_buffer clock_macro_$macro_index [[$nearest getMaster] getName] $leaf_x $leaf_y \
+        [[$nearest findITerm A] getNet]]
+    $net setSigType CLOCK
+    $iterm connect $net
+    set macro_clock_net([$inst getName]) $net
+    if {[$old_net getITermCount] == 0 && [$old_net getBTermCount] == 0} {
+        odb::dbNet_destroy $old_net
+    }
+    incr macro_index
+}
+detailed_placement
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port delays now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+foreach mode $modes {
+    read_sdc -mode $mode $mode_sdc($mode)
+}
+foreach mode $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode [lindex $modes 0]
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -report_file_name $layout_dir/cts_placement.rpt
+
+write_db $layout_dir/7_cts.odb
+write_def $layout_dir/7_cts.def
+
+# REPORT
+# Skew is the spread of the late latency over the registers of a clock, insertion its mean.
+estimate_parasitics -placement
+set report [open $layout_dir/cts.rpt w]
+foreach mode $modes {
+    foreach corner $corners {
+        set scene [sta::find_scene ${mode}_$corner]
+        puts $report [format "%s_%s setup_slack_ps %.1f setup_tns_ps %.1f hold_slack_ps %.1f hold_tns_ps %.1f" $mode $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+    }
+}
+foreach clock {core_clk tck} {
+    set arrivals [::clock_arrival::sinks $clock]
+    foreach corner $corners {
+        set scene [lindex $modes 0]_$corner
+        if {![dict exists $arrivals $scene]} {
+            continue
+        }
+        set values [dict values [dict get $arrivals $scene]]
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        puts $report [format "%s %s registers %d latency_min_ps %.1f latency_max_ps %.1f skew_ps %.1f insertion_ps %.1f" \
+            $clock $corner [llength $values] $low $high [expr {$high - $low}] \
+            [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    }
+}
+close $report
+puts [exec cat $layout_dir/cts.rpt]
+report_clock_skew > $layout_dir/cts_skew.rpt

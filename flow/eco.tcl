@@ -1,0 +1,106 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+foreach lib [concat $slow_libs [lrange $fast_libs 0 end-1]] {
+    read_liberty $lib
+}
+read_db $layout_dir/9_route_detail.odb
+foreach mode $modes {
+    set_mode $mode
+    define_scene ${mode}_ss -mode $mode -liberty $slow_libs
+    define_scene ${mode}_ff -mode $mode -liberty $fast_libs
+}
+set_mode [lindex $modes 0]
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# PARASITICS
+# Extracted from the routed wires with the kit's rules, as sign-off does, before the constraints
+# are read, so that the port delays count from the extracted mean clock arrival.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set ::clock_tree_built 1
+foreach mode $modes {
+    read_sdc -mode $mode $mode_sdc($mode)
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode [lindex $modes 0]
+
+proc report_slack {label} {
+    global modes corners report
+    foreach mode $modes {
+        foreach corner $corners {
+            set scene [sta::find_scene ${mode}_$corner]
+            puts $report [format "%s %s_%s setup_slack_ps %.1f setup_tns_ps %.1f hold_slack_ps %.1f hold_tns_ps %.1f" \
+                $label $mode $corner \
+                [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+                [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+                [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+                [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+        }
+    }
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    set fanout [sta::max_fanout_violation_count]
+    puts $report "$label slew_violations $slew capacitance_violations $capacitance fanout_violations $fanout"
+}
+set report [open $layout_dir/eco.rpt w]
+report_slack routed
+
+# REPAIR
+# Only the cells that the repairs add or resize move: every other cell is locked for the
+# legalization, and only the nets that changed are routed again.
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts $report "eco_added_cells $added"
+puts $report "eco_resized_cells $resized"
+global_route -end_incremental
+
+lassign [split $routing_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed $route_seed \
+    -output_drc $layout_dir/eco_drc.rpt -verbose 1
+
+write_db $layout_dir/10_eco.odb
+write_def $layout_dir/10_eco.def
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_slack repaired
+close $report
+puts [exec cat $layout_dir/eco.rpt]
+
+foreach mode $modes {
+    report_checks -path_delay max -scenes ${mode}_ss -group_path_count 5 -sort_by_slack \
+        -fields {fanout capacitance} -digits 1 > $layout_dir/eco_${mode}_setup.rpt
+    report_checks -path_delay min -scenes ${mode}_ff -group_path_count 5 -sort_by_slack \
+        -digits 1 > $layout_dir/eco_${mode}_hold.rpt
+}

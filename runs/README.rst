@@ -1,0 +1,19 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. The table gives the last stage that
+the run reached and its figures there. Slacks are the worst over the four modes, setup at SS and
+hold at FF. Overflow counts global route edges over the capacity left after the reserve (none was
+over the real track count). Area is the placed cell area without fill, taps or macros.
+
+===== ============================ ============== ========== ======== ========== ========== ===== ============
+run   stage reached                timing from    setup WNS  TNS      hold WNS   overflow   DRC   area (um2)
+===== ============================ ============== ========== ======== ========== ========== ===== ============
+001   global route                 global routes  met        0 ps     met        55 edges   --    8,513
+002   GDS, sign-off timing         sign-off       +57.6 ps   0 ps     +12.7 ps   2 edges    0     8,736
+003   GDS, sign-off timing         sign-off       +57.3 ps   0 ps     +12.9 ps   3 edges    0     8,550
+===== ============================ ============== ========== ======== ========== ========== ===== ============
+
+* 001: first clock tree and global route (``001-cts-route-global.rst``).
+* 002: port buffers, M6 reserve, first routed layout and GDS (``002-first-gds.rst``).
+* 003: hold delay cells, the layout signed off for timing (``003-hold-cells.rst``).
