@@ -87,7 +87,7 @@ set root_y [expr {[$core yMin] + round(2 * $row_height * $dbu)}]
 proc make_buffer {name master_name x y input_net} {
     global block db
     set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
-    set output_net [odb::dbNet_create $block $name]
+    set output_net [odb::dbNet_create $block ${name}_out]
     [$inst findITerm A] connect $input_net
     [$inst findITerm Y] connect $output_net
     $inst setLocation $x $y

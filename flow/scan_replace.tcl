@@ -66,7 +66,7 @@ foreach inst $async_flops {
     set data [$inst findITerm D]
     set data_net [$data getNet]
     set mux [odb::dbInst_create $block [$db findMaster $scan_mux_master] scan_mux_$index]
-    set mux_net [odb::dbNet_create $block scan_mux_$index]
+    set mux_net [odb::dbNet_create $block scan_mux_${index}_y]
     $data disconnect
     $data connect $mux_net
     [$mux findITerm Y] connect $mux_net

@@ -137,7 +137,7 @@ dict for {name element} $elements {
 
 # BRANCHES
 # The core_clk registers fall into the top branches of the tree. Other clocks form one branch
-# each, after them.
+# each.
 set core_llx [expr {double([$core xMin]) / $dbu}]
 set core_lly [expr {double([$core yMin]) / $dbu}]
 set core_width [expr {double([$core dx]) / $dbu}]
@@ -163,82 +163,326 @@ dict for {name element} $elements {
 }
 
 # ORDER
-# Each branch is swept in vertical strips, up one strip and down the next, and the sweep turns
-# round from branch to branch. Falling-edge registers end the sequence, where they can take
-# their data half a cycle late.
-proc sweep {names elements reverse} {
-    global scan_strip_width
-    set keyed {}
-    foreach name $names {
-        set x [dict get $elements $name x]
-        set y [dict get $elements $name y]
-        set strip [expr {int(floor($x / $scan_strip_width))}]
-        if {$reverse} {
-            set strip [expr {-$strip}]
+# Chain c takes the c-th vertical strip of core_clk registers from the west, so that it starts
+# and ends beside its own ports on the south edge. Within its strip the chain first runs north
+# through one half and back south through the other, and 2-opt and Or-opt moves then shorten it.
+# The registers of other clocks end the chain whose scan output is nearest to them.
+proc find_port {name} {
+    global block
+    foreach bterm [$block getBTerms] {
+        if {[plain_name [$bterm getName]] eq $name} {
+            return $bterm
         }
-        set height [expr {$strip % 2 ? -$y : $y}]
-        lappend keyed [list $strip $height $name]
     }
-    return [lmap entry [lsort -index 0 -integer [lsort -index 1 -real $keyed]] {
-        lindex $entry 2
+    error "no port $name"
+}
+
+proc distance {a b} {
+    global node_x node_y
+    return [expr {abs($node_x($a) - $node_x($b)) + abs($node_y($a) - $node_y($b))}]
+}
+
+# A step between two branches needs a lockup latch and is charged extra, so that a chain
+# crosses between branches as seldom as its strip allows.
+proc step_length {a b} {
+    global node_branch scan_crossing_penalty
+    set length [distance $a $b]
+    if {$node_branch($a) ne "" && $node_branch($b) ne "" && $node_branch($a) ne $node_branch($b)} {
+        set length [expr {$length + $scan_crossing_penalty}]
+    }
+    return $length
+}
+
+proc sort_by {coordinate names {order -increasing}} {
+    upvar #0 node_$coordinate position
+    return [lmap entry [lsort $order -real -index 0 [lmap name $names {list $position($name) $name}]] {
+        lindex $entry 1
     }]
 }
-set groups {}
-dict for {name element} $elements {
-    dict lappend groups [dict get $element branch] $name
+
+proc nearest {node names} {
+    return [lindex [lsort -real -index 0 [lmap name $names {list [distance $node $name] $name}]] 0 1]
 }
-set sequence {}
-set reverse 0
-for {set index 0} {$index < [llength $clock_branches]} {incr index} {
-    if {[dict exists $groups $index]} {
-        lappend sequence {*}[sweep [dict get $groups $index] $elements $reverse]
+
+# The search runs through the nodes sorted by y, and stops where a node is further off in y
+# than the worst of those kept.
+proc nearest_nodes {nodes count} {
+    global node_y
+    set sorted [sort_by y $nodes]
+    set size [llength $sorted]
+    set result {}
+    for {set index 0} {$index < $size} {incr index} {
+        set node [lindex $sorted $index]
+        set found {}
+        set bound Inf
+        foreach direction {-1 1} {
+            for {set other [expr {$index + $direction}]} {$other >= 0 && $other < $size} {incr other $direction} {
+                set neighbour [lindex $sorted $other]
+                if {abs($node_y($neighbour) - $node_y($node)) > $bound} {
+                    break
+                }
+                lappend found [list [step_length $node $neighbour] $neighbour]
+                if {[llength $found] >= 2 * $count} {
+                    set found [lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]]
+                    set bound [lindex $found end 0]
+                }
+            }
+        }
+        dict set result $node [lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]]
     }
-    set reverse [expr {!$reverse}]
+    return $result
 }
-foreach root [lsort [dict keys $groups]] {
-    if {[string is integer $root]} {
-        continue
+
+# Local moves are tried around each node in a queue, near nodes first, and every node that a
+# move touches goes back into the queue. The first and last nodes stay in place.
+proc shorten_path {path} {
+    global scan_neighbours
+    set size [llength $path]
+    set neighbours [nearest_nodes $path $scan_neighbours]
+    set index 0
+    foreach node $path {
+        set position($node) $index
+        incr index
     }
-    set rising {}
-    set falling {}
-    foreach name [dict get $groups $root] {
-        if {[dict get $elements $name rising]} {
-            lappend rising $name
-        } else {
-            lappend falling $name
+    set queue [lrange $path 1 end-1]
+    foreach node $queue {
+        set waiting($node) 1
+    }
+    while {[llength $queue]} {
+        set node [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        set waiting($node) 0
+        set moved {}
+
+        # 2-opt: the steps after (or before) the node and after (or before) a near node give way
+        # to a step between the two and one between their followers.
+        foreach step {1 -1} {
+            set at $position($node)
+            set next_at [expr {$at + $step}]
+            if {$next_at < 0 || $next_at >= $size} {
+                continue
+            }
+            set next [lindex $path $next_at]
+            set old [step_length $node $next]
+            foreach entry [dict get $neighbours $node] {
+                lassign $entry length other
+                set gain [expr {$old - $length}]
+                if {$gain <= 1e-9} {
+                    break
+                }
+                set other_at $position($other)
+                set follower_at [expr {$other_at + $step}]
+                if {$follower_at < 0 || $follower_at >= $size || $other eq $next} {
+                    continue
+                }
+                set follower [lindex $path $follower_at]
+                if {$follower eq $node} {
+                    continue
+                }
+                set gain [expr {$gain + [step_length $other $follower] - [step_length $next $follower]}]
+                if {$gain > 1e-9} {
+                    if {$step == 1} {
+                        set first [expr {min($at, $other_at) + 1}]
+                        set last [expr {max($at, $other_at)}]
+                    } else {
+                        set first [expr {min($at, $other_at)}]
+                        set last [expr {max($at, $other_at) - 1}]
+                    }
+                    set path [lreplace $path $first $last {*}[lreverse [lrange $path $first $last]]]
+                    for {set index $first} {$index <= $last} {incr index} {
+                        set position([lindex $path $index]) $index
+                    }
+                    set moved [list $node $next $other $follower]
+                    break
+                }
+            }
+            if {[llength $moved]} {
+                break
+            }
+        }
+
+        # Or-opt: a run of one to three nodes that starts or ends at the node moves in between
+        # a near node and its neighbour, either way round.
+        foreach run {1 2 3} {
+            if {[llength $moved]} {
+                break
+            }
+            foreach step {1 -1} {
+                if {[llength $moved]} {
+                    break
+                }
+                set at $position($node)
+                set first [expr {min($at, $at + ($run - 1) * $step)}]
+                set last [expr {max($at, $at + ($run - 1) * $step)}]
+                if {$first < 1 || $last > $size - 2} {
+                    continue
+                }
+                set before [lindex $path [expr {$first - 1}]]
+                set after [lindex $path [expr {$last + 1}]]
+                set head [lindex $path $first]
+                set tail [lindex $path $last]
+                set removal [expr {[step_length $before $head] + [step_length $tail $after] -
+                                   [step_length $before $after]}]
+                foreach end [list $head $tail] {
+                    if {[llength $moved]} {
+                        break
+                    }
+                    set other_end [expr {$end eq $head ? $tail : $head}]
+                    foreach entry [dict get $neighbours $end] {
+                        lassign $entry length other
+                        if {$length >= $removal - 1e-9 || [llength $moved]} {
+                            break
+                        }
+                        set other_at $position($other)
+                        if {$other_at >= $first && $other_at <= $last} {
+                            continue
+                        }
+                        foreach side {1 -1} {
+                            set beside_at [expr {$other_at + $side}]
+                            if {$beside_at < 0 || $beside_at >= $size || ($beside_at >= $first && $beside_at <= $last)} {
+                                continue
+                            }
+                            set beside [lindex $path $beside_at]
+                            set gain [expr {$removal - $length - [step_length $other_end $beside] +
+                                            [step_length $other $beside]}]
+                            if {$gain <= 1e-9} {
+                                continue
+                            }
+                            set segment [lrange $path $first $last]
+                            if {($side == 1) == ($end ne $head)} {
+                                set segment [lreverse $segment]
+                            }
+                            set rest [lreplace $path $first $last]
+                            set insert_at [lsearch -exact $rest $other]
+                            if {$side == 1} {
+                                incr insert_at
+                            }
+                            set path [linsert $rest $insert_at {*}$segment]
+                            set low [expr {min($first, $other_at, $beside_at)}]
+                            set high [expr {max($last, $other_at, $beside_at)}]
+                            for {set index $low} {$index <= $high} {incr index} {
+                                set position([lindex $path $index]) $index
+                            }
+                            set moved [list $node $before $after $other $beside {*}$segment]
+                            break
+                        }
+                    }
+                }
+            }
+        }
+
+        foreach touched $moved {
+            if {[info exists waiting($touched)] && !$waiting($touched)} {
+                set waiting($touched) 1
+                lappend queue $touched
+            }
         }
     }
-    lappend sequence {*}[sweep $rising $elements 0] {*}[sweep $falling $elements 0]
+    return $path
 }
-set falling_core [llength [lmap name $sequence {
-    expr {[dict get $elements $name root] eq $main_clock && ![dict get $elements $name rising] ? 1 : [continue]}
-}]]
-if {$falling_core} {
-    error "$falling_core falling-edge core_clk registers have no place in the chain order"
+
+set core_names {}
+set tail_groups {}
+dict for {name element} $elements {
+    set node_x($name) [dict get $element x]
+    set node_y($name) [dict get $element y]
+    set node_branch($name) [dict get $element branch]
+    if {[dict get $element root] ne $main_clock} {
+        dict lappend tail_groups [dict get $element root] $name
+    } elseif {[dict get $element rising]} {
+        lappend core_names $name
+    } else {
+        error "falling-edge $main_clock register $name has no place in the chain order"
+    }
+}
+set scan_outputs {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    foreach port [list scan_in\[$chain\] scan_out\[$chain\]] {
+        set box [[lindex [[find_port $port] getBPins] 0] getBBox]
+        set node_x($port) [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set node_y($port) [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set node_branch($port) ""
+    }
+    lappend scan_outputs scan_out\[$chain\]
+}
+
+# TAIL
+# Rising-edge registers come first, and the falling-edge ones take their data half a cycle late
+# at the very end. The lockup latch on the way in holds the data for the first of them.
+set tail {}
+set tail_chain -1
+if {[dict size $tail_groups]} {
+    set names [concat {*}[dict values $tail_groups]]
+    set node_x(tail) [expr {[tcl::mathop::+ {*}[lmap name $names {set node_x($name)}]] / [llength $names]}]
+    set node_y(tail) [expr {[tcl::mathop::+ {*}[lmap name $names {set node_y($name)}]] / [llength $names]}]
+    set exit [nearest tail $scan_outputs]
+    set tail_chain [lsearch -exact $scan_outputs $exit]
+    set entry $exit
+    foreach root [lsort [dict keys $tail_groups]] {
+        foreach rising {1 0} {
+            set names [lmap name [dict get $tail_groups $root] {
+                expr {[dict get $elements $name rising] == $rising ? $name : [continue]}
+            }]
+            if {![llength $names]} {
+                continue
+            }
+            set start [nearest $entry $names]
+            set path [shorten_path [list $start {*}[sort_by y [lsearch -all -inline -exact -not $names $start]] $exit]]
+            lappend tail {*}[lrange $path 0 end-1]
+            set entry [lindex $tail end]
+        }
+    }
+    set edges [join [lmap name $tail {expr {[dict get $elements $name rising] ? "r" : "f"}}] ""]
+    if {[string first fr $edges] >= 0} {
+        error "a falling-edge register of [join [dict keys $tail_groups] {, }] comes before a rising-edge one"
+    }
 }
 
 # CHAINS
-# Equal shares of the sequence, within one flop. No chain ends on a synchronizer's first
-# stage: such a last flop trades places with the nearest one before it that is not.
-set total [llength $sequence]
+# Equal shares of the registers, within one flop. No chain ends on a synchronizer's first stage:
+# the nearest register before it of the same branch and edge that is not one moves to the end.
+set total [dict size $elements]
+set core_order [sort_by x $core_names]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
-    set members [lrange $sequence $start [expr {$start + $length - 1}]]
-    set last [expr {$length - 1}]
-    if {[dict get $elements [lindex $members $last] first]} {
-        for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-            if {![dict get $elements [lindex $members $index] first]} {
-                set swapped [lindex $members $index]
-                lset members $index [lindex $members $last]
-                lset members $last $swapped
+    set chain_tail {}
+    set end_node scan_out\[$chain\]
+    if {$chain == $tail_chain} {
+        set chain_tail $tail
+        set end_node [lindex $tail 0]
+        incr length -[llength $tail]
+    }
+    set members [lrange $core_order $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    set middle [expr {[llength $members] / 2}]
+    set north [sort_by y [lrange $members 0 [expr {$middle - 1}]]]
+    set south [sort_by y [lrange $members $middle end] -decreasing]
+    set path [shorten_path [list scan_in\[$chain\] {*}$north {*}$south $end_node]]
+    set members [concat [lrange $path 1 end-1] $chain_tail]
+
+    set last [lindex $members end]
+    if {[dict get $elements $last first]} {
+        for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+            set name [lindex $members $index]
+            if {![dict get $elements $name first] &&
+                [dict get $elements $name branch] eq [dict get $elements $last branch] &&
+                [dict get $elements $name rising] == [dict get $elements $last rising]} {
+                set members [linsert [lreplace $members $index $index] end $name]
                 break
             }
         }
+        if {$index < 0} {
+            error "chain $chain ends on the synchronizer stage $last"
+        }
     }
     lappend chains $members
-    incr start $length
+}
+set sequence [concat {*}$chains]
+if {[llength [lsort -unique $sequence]] != $total || [llength $sequence] != $total} {
+    error "the chains hold [llength $sequence] registers, not the $total scan elements"
 }
 
 # STITCHING
@@ -251,16 +495,6 @@ proc output_net {inst} {
         $output connect $net
     }
     return $net
-}
-
-proc find_port {name} {
-    global block
-    foreach bterm [$block getBTerms] {
-        if {[plain_name [$bterm getName]] eq $name} {
-            return $bterm
-        }
-    }
-    error "no port $name"
 }
 
 # The scan muxes stay out of the repairs, which would otherwise rebuild them into other gates
@@ -295,7 +529,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                 # capturing branch may be late by up to half a period.
                 set latch_name lockup_${chain}_$chain_lockups
                 set latch [odb::dbInst_create $block [$db findMaster $lockup_master] $latch_name]
-                set latch_net [odb::dbNet_create $block $latch_name]
+                set latch_net [odb::dbNet_create $block ${latch_name}_q]
                 [$latch findITerm D] connect $link
                 [$latch findITerm CLK] connect [[[dict get $previous_element inst] findITerm CLK] getNet]
                 [$latch findITerm Q] connect $latch_net

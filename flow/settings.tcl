@@ -100,11 +100,12 @@ set scan_mux_master AO22x1_ASAP7_75t_R
 set scan_en_inverter INVx2_ASAP7_75t_R
 set lockup_master DLLx1_ASAP7_75t_R
 set sync_first_stage_pattern {*stage1_q*}
-set scan_strip_width 3.0
+set scan_crossing_penalty 20.0     ;# um charged for a step between clock branches
+set scan_neighbours 8
 
 # CLOCK TREE
-# Top branches of the core_clk tree, as fractions of the core, in the order the scan
-# sequence visits them. A chain that passes from one to the next takes a lockup latch.
+# Top branches of the core_clk tree, as fractions of the core. A chain that passes from one
+# branch to another takes a lockup latch.
 set clock_branches {
     {0.0 0.0 0.5 0.5}
     {0.0 0.5 0.5 1.0}
