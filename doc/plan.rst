@@ -198,7 +198,7 @@ Scan
   placement. Scan flops replace flops after the floorplan.
 * A lockup latch goes where a chain crosses between region branches of the clock tree and where it enters the ``tck``
   flops. The rising-edge ``tck`` flops sit at the end of one chain behind a lockup latch. The falling-edge ``tdo`` flop
-  starts a chain, so no chain passes from a rising-edge flop into a falling-edge one.
+  is the last element of that chain, so no chain passes from a falling-edge flop into a rising-edge one.
 * No chain ends on a synchronizer's first stage. That stage can go metastable in functional use, and a chain's last flop
   drives a ``scan_out`` port.
 * ``scan_mode`` makes the reset synchronizer pass ``rst_n`` straight through and holds the BIST start low. ``scan_en`` is

@@ -110,6 +110,7 @@ module wcb
 
   // TEST
   logic         bist_run;
+  logic         run_synced;
   logic         run_request;
   logic         drain_request;
   logic         core_idle;
@@ -337,8 +338,11 @@ module wcb
     .clk      (core_clk),
     .rst_n    (core_rst_n),
     .data_in  (bist_run),
-    .data_out (run_request)
+    .data_out (run_synced)
   );
+
+  // Scan holds the BIST start low, so capture cycles never start a run.
+  assign run_request = run_synced && !scan_mode;
 
   wcb_bist u_bist (
     .clk             (core_clk),
