@@ -4,7 +4,7 @@ Crawfordite-WCB design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan.
 They looked for faults in ordinary operation, at limits and mode changes, and against the budgets, and reported only
 faults that they could show with a concrete case. Every finding was fixed in the plan, and the specification carries the
-fix. Bench runs are named by their ``+test`` argument. Runs not yet named are marked planned.
+fix. Bench runs are named by their ``+test`` argument. 
 
 Plan review
 -----------
@@ -30,14 +30,14 @@ Plan review
      - high
      - Every field that I1 reads is written at the end of I1. L2 resolves against the write that was in I1 with the
        lookup's L1.
-     - Murphi pipeline model, bench run (planned)
+     - Murphi pipeline model; model cases in ``+test=lookups`` and ``+test=hazards``
    * - R3
      - A write links to a tail that completes in the same window, the entry is freed and reused, and two entries wait on
        each other.
      - high
      - A link to a predecessor issued or completing in the cycle the link is decided or written is recorded as
        satisfied, on the write and lookup paths.
-     - Murphi pipeline model, bench run (planned)
+     - Murphi pipeline model; ``+test=hazards`` (writes around the cycle a tail leaves, then reuse of the freed entry)
    * - R4
      - The drain latency was counted from I0. Port to port it is cycle 7, and a BIST stage plus a split compare would
        reach cycle 9.
@@ -49,7 +49,7 @@ Plan review
        counters at zero for good.
      - medium
      - ``eg_active``, low in reset. The mesh stop returns its credits after the rise and restarts at each fall.
-     - bench run (planned): core reset in mid-traffic, credit in the first cycle with ``eg_active`` high
+     - ``+test=reset``: core reset in mid-traffic, credit in the first cycle with ``eg_active`` high
    * - R6
      - A hit answered once lets the fabric reuse the id, and the later release of line X reads as line Y's.
      - medium
@@ -59,22 +59,22 @@ Plan review
      - BIST started with an open partial line and the maximum timeout waited out the whole timeout.
      - low
      - A BIST start flushes every entry.
-     - bench run (planned): BIST start with an open partial line
+     - ``+test=bist``: BIST start with open partial lines and timeout ``16'hffff``, bounded to 100 cycles
    * - R8
      - Over a macro only M6 runs east-west, and about 950 wires cross a column as first drawn.
      - medium
      - Crossing budgeted on M6, strap pitch set from it, write-mask pins joined per byte.
-     - first placed and globally routed database, congestion map over the columns (planned)
+     - first placed and globally routed database, congestion map over the columns (``runs/congestion_m6.png``)
    * - R9
      - The abstract blocked the spine's M7 band, and the band cuts the power vias under it.
      - medium
      - M7 obstructed except the band, no metal of ours in the band, band off the macros, sideways feed in the IR budget.
-     - floorplan check and IR run read at the band (planned)
+     - floorplan check (M7 band free of our metal); the IR run read at the band is still to be made
    * - R10
      - 41 south pins were planned on horizontal layers, which have no track crossing the south edge.
      - low
      - West and east pins on M4 and M6, south pins on M5.
-     - floorplan check of pin edges and layers (planned)
+     - floorplan check of pin edges and layers
 
 Second review
 -------------
@@ -95,24 +95,24 @@ A second review worked further cases through the specification and found six mor
        became visible.
      - high
      - The timer counts from allocation and merges do not restart it, which bounds the time to the ports.
-     - bench run (planned): one partial line rewritten every cycle
+     - ``+test=merge``: one partial line rewritten every cycle and every three cycles, with the timeout check
    * - S2
      - Lookups waiting in slots at a core reset lost their ``released`` response, so their ids stayed in use forever.
      - high
      - A fall of ``eg_active`` cancels every lookup not fully answered. The fabric frees the ids and resends.
-     - bench run (planned): core reset with lookups waiting
+     - ``+test=reset``: a hit waiting in a slot at the reset is cancelled and its id sent again
    * - S3
      - The block has no completion input, so a mesh stop that reorders one stream's writes, or lets a released read pass
        an earlier write, breaks the ordering.
      - medium
      - Per-stream visibility in port order and reads behind earlier writes are stated as the mesh stop's duties.
-     - integration notes in the plan, bench scoreboard of port order (planned)
+     - integration notes in the plan; line and stream order checks in every run
    * - S4
      - A freed entry is reused and its tag sent again while the mesh stop still buffers a beat with that tag. Pairing by
        tag joins data to the wrong request.
      - high
      - Beats pair by arrival order, one to one. Tags are for debug and may repeat.
-     - bench mesh-stop model pairing by order under delayed credits (planned)
+     - the bench's mesh-stop model pairs beats by cycle, never by tag; tags repeat in every run
    * - S5
      - In capture both clocks are in phase, and a crossing exception without a hold check there hides real hold faults.
      - medium
@@ -123,4 +123,4 @@ A second review worked further cases through the specification and found six mor
        splitting a transfer.
      - medium
      - The east-port controls clear synchronously from a synchronized copy of ``rst_n``, and the data fields hold.
-     - bench run (planned): core reset at each phase of a drain
+     - ``+test=reset``: resets at three phases of the cycle; east valids change only at clock edges

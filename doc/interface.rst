@@ -160,7 +160,7 @@ A fall of ``eg_active`` (a core reset) cancels every lookup that has been accept
 Order point between writes and lookups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write is ordered when it enters stage I1 and a lookup when it enters stage L1. When both enter in the same cycle, the write is ordered first. In port terms, while ``in_ready`` has stayed high since the write was accepted:
+A write is ordered when it enters stage I1 and a lookup when it enters stage L1. When both enter in the same cycle, the write is ordered first. In port terms, while ``in_ready`` stays high from the write's acceptance through the cycle after the lookup's acceptance:
 
 ============================================================ =====================================================
 write to line ``X`` accepted, relative to a lookup of ``X``   outcome
@@ -224,7 +224,7 @@ reset             effect
                   are not affected, and the core keeps running.
 ================= ==================================================================================================
 
-The east-port valid outputs and ``eg_active`` are cleared at a ``core_clk`` edge, never between edges, so a reset leaves a transfer on the east ports either whole or absent. The data fields hold their values in that cycle.
+A beat or lookup offered in the cycle in which ``rst_n`` falls can be taken, and is then lost with the entries. The east-port valid outputs and ``eg_active`` are cleared at a ``core_clk`` edge, never between edges, so a reset leaves a transfer on the east ports either whole or absent. The data fields hold their values in that cycle.
 
 Test access port
 ----------------
