@@ -13,7 +13,6 @@ set_mode [lindex $modes 0]
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set db [ord::get_db]
@@ -266,6 +265,9 @@ set_mode [lindex $modes 0]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# The delay cells serve hold repair only. Freed earlier, they were taken as slew buffers on
+# nets of forty loads, which then broke the slew limit once extracted.
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -report_file_name $layout_dir/cts_placement.rpt

@@ -13,7 +13,6 @@ set_mode [lindex $modes 0]
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -63,6 +62,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# The delay cells serve hold repair only. Freed earlier, they were taken as slew buffers on
+# nets of forty loads, which then broke the slew limit once extracted.
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set locked {}
 set added 0

@@ -19,7 +19,6 @@ set_mode [lindex $modes 0]
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -55,6 +54,9 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
+# The delay cells serve hold repair only. Freed earlier, they were taken as slew buffers on
+# nets of forty loads, which then broke the slew limit once extracted.
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
