@@ -43,6 +43,11 @@ what = "latch"
 names = ["lockup_*"]
 reason = "lockup latches where a chain crosses between clock tree branches or into the tck flops"
 
+[[allow]]
+what = "unread_input"
+names = ["in_addr[0]", "in_addr[1]", "in_addr[2]", "in_addr[3]", "in_addr[4]", "in_addr[5]"]
+reason = "beats are line-aligned and the interface ignores the address bits below the line"
+
 # POWER
 [power]
 workload = "test=workload"
@@ -92,3 +97,10 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "in scan the tester drives every core register's clear from the pin through the scan-mode bypass, with the clocks stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tap.tdo"]
+to = ["scan_out"]
+modes = ["func", "bist", "capture"]
+reason = "the tdo flop ends a scan chain, and its scan output is read only while shifting, when the tester pulses tck and core_clk in phase"
