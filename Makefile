@@ -1,0 +1,48 @@
+# BUILD SETTINGS
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+CONFIG := signoff/wcb.toml
+SIGNOFF ?= signoff
+JOBS ?= 8
+
+include tools/tools.mk
+include flow/flow.mk
+include scripts/checks.mk
+
+.PHONY: all model bench early ci signoff views clean
+
+all: gds
+
+# MODEL CHECKING (outside CI)
+model:
+	python3 model/murphi/run_models.py
+
+# SIGN-OFF OF THE FUNCTION
+bench:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff-bench
+
+# CONSTRAINTS ON THE STITCHED PLACEMENT
+early: $(LAYOUT_DIR)/5_scan_stitch.odb
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(LAYOUT_DIR)/5_scan_stitch.def
+
+# CONTINUOUS INTEGRATION
+# The flow runs through global placement and chain stitching. Equivalence is proved on the
+# stitched netlist, with the scan enable held low and the scan outputs left out.
+ci:
+	python3 model/wcb_model.py --check
+	$(MAKE) bench
+	$(MAKE) scan_stitch
+	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/5_scan_stitch.v
+	$(MAKE) early
+	$(MAKE) check_floorplan CHECK_STAGE=5_scan_stitch
+
+# WHOLE SIGN-OFF
+# The layout is rebuilt from the checkout, then the project's own checks and the sign-off run.
+signoff:
+	$(MAKE) gds layout_pictures
+	$(MAKE) check_floorplan CHECK_STAGE=11_finish
+	$(MAKE) checks SCAN_NETLIST=$(LAYOUT_DIR)/wcb.v XCHECK_NETLIST=$(LAYOUT_DIR)/wcb.v
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+
+clean:
+	rm -rf build/*
