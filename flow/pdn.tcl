@@ -106,8 +106,9 @@ if {$band_shapes} {
 }
 
 # BUMPS
-# VDD and VSS bumps alternate on a 50 um pitch, centred on the die. Each bump feeds the M9
-# straps of its net under its pad, and these points are the sources of the IR analysis.
+# VDD and VSS bumps alternate on a 50 um pitch, centred on the die. A bump's pad joins every M9
+# strap of its net under it over the whole overlap, so the sources tile each overlap with
+# squares of the strap's width. These points are the sources of the IR analysis.
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
@@ -120,7 +121,7 @@ foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach sbox [$swire getWires] {
             if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} {
-                lappend m9_straps [list $net_name [expr {([$sbox xMin] + [$sbox xMax]) / 2.0 / $dbu}] \
+                lappend m9_straps [list $net_name [expr {double([$sbox xMin]) / $dbu}] [expr {double([$sbox xMax]) / $dbu}] \
                     [expr {double([$sbox yMin]) / $dbu}] [expr {double([$sbox yMax]) / $dbu}]]
             }
         }
@@ -134,9 +135,18 @@ for {set row 0} {$row < $rows} {incr row} {
         set x [expr {$bump_x0 + $column * $bump_pitch}]
         set y [expr {$bump_y0 + $row * $bump_pitch}]
         foreach strap [lsort -unique $m9_straps] {
-            lassign $strap strap_net strap_x strap_low strap_high
-            if {$strap_net eq $net_name && abs($strap_x - $x) <= $bump_pad / 2.0} {
-                set source_y [expr {min(max($y, $strap_low), $strap_high)}]
+            lassign $strap strap_net strap_left strap_right strap_low strap_high
+            if {$strap_net ne $net_name || $strap_left < $x - $bump_pad / 2.0 || $strap_right > $x + $bump_pad / 2.0} {
+                continue
+            }
+            set strap_x [expr {($strap_left + $strap_right) / 2.0}]
+            set strap_width [expr {$strap_right - $strap_left}]
+            set low [expr {max($y - $bump_pad / 2.0, $strap_low)}]
+            set high [expr {min($y + $bump_pad / 2.0, $strap_high)}]
+            set count [expr {max(1, int(($high - $low) / $strap_width))}]
+            set step [expr {($high - $low - $strap_width) / max(1, $count - 1)}]
+            for {set index 0} {$index < $count} {incr index} {
+                set source_y [expr {$low + $strap_width / 2.0 + $index * $step}]
                 puts $bumps [format "%s\t%.3f\t%.3f\tM9\t%.3f\t%.3f" $net_name $x $y $strap_x $source_y]
             }
         }

@@ -75,11 +75,13 @@ set east_lane_ports {eg_dat_data eg_req_mask}
 
 # POWER GRID
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
-set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}  ;# pitch at its densest
-set m7_strap {width 0.544 spacing 0.48 pitch 10.8 offset 1.0}
-set m8_strap {width 1.6 spacing 3.4 pitch 10.0 offset 2.0}
-set m9_strap {width 1.6 spacing 3.4 pitch 10.0 offset 2.0}
+# The macros draw most of the current, so M5 and M7 run densely enough to reach each macro with
+# several straps. M8 and M9 carry no signals and take their widest straps at the closest spacing.
+set m5_strap {width 0.216 spacing 0.072 pitch 2.16 offset 0.300}
+set m6_strap {width 0.416 spacing 0.096 pitch 5.4 offset 0.513}  ;# pitch at its densest
+set m7_strap {width 0.544 spacing 0.48 pitch 5.4 offset 1.0}
+set m8_strap {width 2.0 spacing 1.0 pitch 6.0 offset 2.0}
+set m9_strap {width 2.0 spacing 1.0 pitch 6.0 offset 2.0}
 set bump_pitch 50.0
 set bump_pad 16.0
 # Each east-west wire over a macro column has only M6. The crossing of the west column as
@@ -146,6 +148,10 @@ set clock_sink_diameter 30
 set macro_clock_pins {wclk rclk}
 set setup_margin 10               ;# ps, for the wires still to come
 set hold_margin 10                ;# ps
+# Repairs judge slew and load on estimated or freshly extracted wires. Sign-off's own extraction
+# read 0.333 ns against the 0.32 ns limit on pins that the repair had passed, hence the margins.
+set slew_margin 10                ;# percent
+set capacitance_margin 10         ;# percent
 # The macros' inputs need 50 ps of hold at every corner. The kit's delay cells, barred from
 # placement with the other weak cells, are freed for the hold repairs after it.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -53,26 +53,204 @@ reason = "beats are line-aligned and the interface ignores the address bits belo
 workload = "test=workload"
 # Bump feed points on the M9 straps of each net, from the power grid stage (bumps.tsv).
 sources.VDD = [
-    ["M9", 14.160, 7.080],
-    ["M9", 4.160, 7.080],
-    ["M9", 104.160, 7.080],
-    ["M9", 114.160, 7.080],
-    ["M9", 54.160, 57.080],
-    ["M9", 64.160, 57.080],
-    ["M9", 14.160, 107.080],
-    ["M9", 4.160, 107.080],
-    ["M9", 104.160, 107.080],
-    ["M9", 114.160, 107.080],
-    ["M9", 54.160, 157.080],
-    ["M9", 64.160, 157.080],
+    ["M9", 16.160, 3.151],
+    ["M9", 16.160, 5.337],
+    ["M9", 16.160, 7.523],
+    ["M9", 16.160, 9.708],
+    ["M9", 16.160, 11.894],
+    ["M9", 16.160, 14.080],
+    ["M9", 4.160, 3.151],
+    ["M9", 4.160, 5.337],
+    ["M9", 4.160, 7.523],
+    ["M9", 4.160, 9.708],
+    ["M9", 4.160, 11.894],
+    ["M9", 4.160, 14.080],
+    ["M9", 10.160, 3.151],
+    ["M9", 10.160, 5.337],
+    ["M9", 10.160, 7.523],
+    ["M9", 10.160, 9.708],
+    ["M9", 10.160, 11.894],
+    ["M9", 10.160, 14.080],
+    ["M9", 106.160, 3.151],
+    ["M9", 106.160, 5.337],
+    ["M9", 106.160, 7.523],
+    ["M9", 106.160, 9.708],
+    ["M9", 106.160, 11.894],
+    ["M9", 106.160, 14.080],
+    ["M9", 112.160, 3.151],
+    ["M9", 112.160, 5.337],
+    ["M9", 112.160, 7.523],
+    ["M9", 112.160, 9.708],
+    ["M9", 112.160, 11.894],
+    ["M9", 112.160, 14.080],
+    ["M9", 58.160, 50.080],
+    ["M9", 58.160, 52.080],
+    ["M9", 58.160, 54.080],
+    ["M9", 58.160, 56.080],
+    ["M9", 58.160, 58.080],
+    ["M9", 58.160, 60.080],
+    ["M9", 58.160, 62.080],
+    ["M9", 58.160, 64.080],
+    ["M9", 64.160, 50.080],
+    ["M9", 64.160, 52.080],
+    ["M9", 64.160, 54.080],
+    ["M9", 64.160, 56.080],
+    ["M9", 64.160, 58.080],
+    ["M9", 64.160, 60.080],
+    ["M9", 64.160, 62.080],
+    ["M9", 64.160, 64.080],
+    ["M9", 16.160, 100.080],
+    ["M9", 16.160, 102.080],
+    ["M9", 16.160, 104.080],
+    ["M9", 16.160, 106.080],
+    ["M9", 16.160, 108.080],
+    ["M9", 16.160, 110.080],
+    ["M9", 16.160, 112.080],
+    ["M9", 16.160, 114.080],
+    ["M9", 4.160, 100.080],
+    ["M9", 4.160, 102.080],
+    ["M9", 4.160, 104.080],
+    ["M9", 4.160, 106.080],
+    ["M9", 4.160, 108.080],
+    ["M9", 4.160, 110.080],
+    ["M9", 4.160, 112.080],
+    ["M9", 4.160, 114.080],
+    ["M9", 10.160, 100.080],
+    ["M9", 10.160, 102.080],
+    ["M9", 10.160, 104.080],
+    ["M9", 10.160, 106.080],
+    ["M9", 10.160, 108.080],
+    ["M9", 10.160, 110.080],
+    ["M9", 10.160, 112.080],
+    ["M9", 10.160, 114.080],
+    ["M9", 106.160, 100.080],
+    ["M9", 106.160, 102.080],
+    ["M9", 106.160, 104.080],
+    ["M9", 106.160, 106.080],
+    ["M9", 106.160, 108.080],
+    ["M9", 106.160, 110.080],
+    ["M9", 106.160, 112.080],
+    ["M9", 106.160, 114.080],
+    ["M9", 112.160, 100.080],
+    ["M9", 112.160, 102.080],
+    ["M9", 112.160, 104.080],
+    ["M9", 112.160, 106.080],
+    ["M9", 112.160, 108.080],
+    ["M9", 112.160, 110.080],
+    ["M9", 112.160, 112.080],
+    ["M9", 112.160, 114.080],
+    ["M9", 58.160, 150.080],
+    ["M9", 58.160, 152.266],
+    ["M9", 58.160, 154.452],
+    ["M9", 58.160, 156.637],
+    ["M9", 58.160, 158.823],
+    ["M9", 58.160, 161.009],
+    ["M9", 64.160, 150.080],
+    ["M9", 64.160, 152.266],
+    ["M9", 64.160, 154.452],
+    ["M9", 64.160, 156.637],
+    ["M9", 64.160, 158.823],
+    ["M9", 64.160, 161.009],
 ]
 sources.VSS = [
-    ["M9", 59.160, 7.080],
-    ["M9", 9.160, 57.080],
-    ["M9", 109.160, 57.080],
-    ["M9", 59.160, 107.080],
-    ["M9", 9.160, 157.080],
-    ["M9", 109.160, 157.080],
+    ["M9", 55.160, 3.151],
+    ["M9", 55.160, 5.337],
+    ["M9", 55.160, 7.523],
+    ["M9", 55.160, 9.708],
+    ["M9", 55.160, 11.894],
+    ["M9", 55.160, 14.080],
+    ["M9", 61.160, 3.151],
+    ["M9", 61.160, 5.337],
+    ["M9", 61.160, 7.523],
+    ["M9", 61.160, 9.708],
+    ["M9", 61.160, 11.894],
+    ["M9", 61.160, 14.080],
+    ["M9", 13.160, 50.080],
+    ["M9", 13.160, 52.080],
+    ["M9", 13.160, 54.080],
+    ["M9", 13.160, 56.080],
+    ["M9", 13.160, 58.080],
+    ["M9", 13.160, 60.080],
+    ["M9", 13.160, 62.080],
+    ["M9", 13.160, 64.080],
+    ["M9", 7.160, 50.080],
+    ["M9", 7.160, 52.080],
+    ["M9", 7.160, 54.080],
+    ["M9", 7.160, 56.080],
+    ["M9", 7.160, 58.080],
+    ["M9", 7.160, 60.080],
+    ["M9", 7.160, 62.080],
+    ["M9", 7.160, 64.080],
+    ["M9", 103.160, 50.080],
+    ["M9", 103.160, 52.080],
+    ["M9", 103.160, 54.080],
+    ["M9", 103.160, 56.080],
+    ["M9", 103.160, 58.080],
+    ["M9", 103.160, 60.080],
+    ["M9", 103.160, 62.080],
+    ["M9", 103.160, 64.080],
+    ["M9", 109.160, 50.080],
+    ["M9", 109.160, 52.080],
+    ["M9", 109.160, 54.080],
+    ["M9", 109.160, 56.080],
+    ["M9", 109.160, 58.080],
+    ["M9", 109.160, 60.080],
+    ["M9", 109.160, 62.080],
+    ["M9", 109.160, 64.080],
+    ["M9", 115.160, 50.080],
+    ["M9", 115.160, 52.080],
+    ["M9", 115.160, 54.080],
+    ["M9", 115.160, 56.080],
+    ["M9", 115.160, 58.080],
+    ["M9", 115.160, 60.080],
+    ["M9", 115.160, 62.080],
+    ["M9", 115.160, 64.080],
+    ["M9", 55.160, 100.080],
+    ["M9", 55.160, 102.080],
+    ["M9", 55.160, 104.080],
+    ["M9", 55.160, 106.080],
+    ["M9", 55.160, 108.080],
+    ["M9", 55.160, 110.080],
+    ["M9", 55.160, 112.080],
+    ["M9", 55.160, 114.080],
+    ["M9", 61.160, 100.080],
+    ["M9", 61.160, 102.080],
+    ["M9", 61.160, 104.080],
+    ["M9", 61.160, 106.080],
+    ["M9", 61.160, 108.080],
+    ["M9", 61.160, 110.080],
+    ["M9", 61.160, 112.080],
+    ["M9", 61.160, 114.080],
+    ["M9", 13.160, 150.080],
+    ["M9", 13.160, 152.266],
+    ["M9", 13.160, 154.452],
+    ["M9", 13.160, 156.637],
+    ["M9", 13.160, 158.823],
+    ["M9", 13.160, 161.009],
+    ["M9", 7.160, 150.080],
+    ["M9", 7.160, 152.266],
+    ["M9", 7.160, 154.452],
+    ["M9", 7.160, 156.637],
+    ["M9", 7.160, 158.823],
+    ["M9", 7.160, 161.009],
+    ["M9", 103.160, 150.080],
+    ["M9", 103.160, 152.266],
+    ["M9", 103.160, 154.452],
+    ["M9", 103.160, 156.637],
+    ["M9", 103.160, 158.823],
+    ["M9", 103.160, 161.009],
+    ["M9", 109.160, 150.080],
+    ["M9", 109.160, 152.266],
+    ["M9", 109.160, 154.452],
+    ["M9", 109.160, 156.637],
+    ["M9", 109.160, 158.823],
+    ["M9", 109.160, 161.009],
+    ["M9", 115.160, 150.080],
+    ["M9", 115.160, 152.266],
+    ["M9", 115.160, 154.452],
+    ["M9", 115.160, 156.637],
+    ["M9", 115.160, 158.823],
+    ["M9", 115.160, 161.009],
 ]
 
 # CROSSINGS
