@@ -263,7 +263,7 @@ set_mode [lindex $modes 0]
 
 # TIMING REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 repair_timing -setup -setup_margin $setup_margin
 # The delay cells serve hold repair only. Freed earlier, they were taken as slew buffers on
 # nets of forty loads, which then broke the slew limit once extracted.

@@ -48,7 +48,7 @@ report_slack routed
 
 # REPAIR ON THE ROUTES
 # Cells that the repairs add or move are legalized and their nets routed again.
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
