@@ -309,29 +309,35 @@ completion, credits, reset copy, BIST control                              about
 That is about 800 wires. The east column carries about 760, mostly the read data of both columns. We keep the 950 of the
 first drawing as the budget, which leaves room for scan chains and split nets. A VDD and VSS pair of M6 straps (0.288 um
 wide, 0.096 um apart) takes about 12 tracks. At the stock 5.4 um strap pitch that is 14% of the tracks, and 950 wires
-would fill 51% of the rest. Over the columns we double the pitch to 10.8 um, which leaves 2,030 free tracks and a fill
-of 47%. The first global route confirms this with its congestion map over the columns.
+would fill 51% of the rest. The power grid later widened the M6 straps to 0.416 um at the same 5.4 um pitch, and the
+floorplan script recomputes the share from the LEF: the crossing now takes 47% of the free M6 tracks over a column. The
+global route confirms this with its congestion map over the columns (``runs/congestion_m6.png``).
 
 Routing layers and the M7 band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Signals use M1 to M7. A north-south band one third of the core width (38.7 um, 604 M7 tracks) is kept for the die's
+Signals use M1 to M7. A north-south band one third of the core width (38.1 um at the 114.3 um core) is kept for the die's
 fabric spine and holds no metal of ours, power vias included. The band is never over the macros, whose supplies come
-straight down. It starts over the west third (ingress and the western array), where the ingress data runs east-west, and
-the first global route's north-south demand map confirms or moves it. The abstract obstructs M7 everywhere except the
-band. M8 and M9 carry power only.
+straight down. It lies east of the macro columns, over the egress and lookup logic, whose wires run mostly east-west to
+the east pins, so the north-south demand there is lowest. The abstract obstructs M7 everywhere except the band. M8 and M9
+carry power only.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The grid has M1 rails, M5 and M6 straps, and an M8 and M9 mesh under bumps on a 50 um pitch, VDD and VSS alternating in a
-checkerboard. Centred on the core that is 3 columns by 4 rows, 12 bumps and 6 per rail, whose positions are the IR sources
-given to sign-off. The macros' M4 supply stripes are strapped on M5.
+The grid has M1 and M2 rails, M5 straps of 0.216 um at 2.16 um, M6 straps of 0.416 um at 5.4 um, M7 straps of 0.544 um at
+5.4 um outside the band, and an M8 and M9 mesh of 2.0 um straps at 6.0 um under bumps on a 50 um pitch, VDD and VSS
+alternating in a checkerboard. Centred on the core that is 3 columns by 4 rows, 12 bumps and 6 per rail. Each 16 um pad
+joins every M9 strap of its net under it, so the IR sources given to sign-off tile those overlaps (98 points per rail,
+written by the power grid stage). The macros' M4 supply stripes are strapped on M5. The macros draw most of the current,
+which is why M5 and M7 run densely over them.
 
 The limit is 3% per rail at 1.25 times the streaming power. Static drop scales with current, so at the workload's own
 power the limit is 3 / 1.25 = 2.4%, or 15.1 mV at 0.63 V. The band lets no via from M8 reach M6, so the strip under it
-is fed sideways on M6 at a cost of about 0.3% (1.9 mV), which leaves 2.1% for the rest of the grid. The block is one level
-and takes the whole limit. Power comes from the workload run's activity at SS with 1.5 mW per macro (13.5 mW for nine).
+is fed sideways on M6 from its west side only. We first estimated that at 0.3% (1.9 mV). Measured, it is about 0.9%
+(5 to 6 mV), the macros account for about 2%, and the whole grid reads 2.30% on VDD and 2.20% on VSS at 74.0 mW, very
+close to the limit. A band fed from both sides would need the macro columns moved east. The block is one level and takes
+the whole limit. Power comes from the workload run's activity at SS with 1.5 mW per macro.
 
 Clock tree
 ~~~~~~~~~~
