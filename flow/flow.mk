@@ -31,7 +31,7 @@ place_global: $(LAYOUT_DIR)/4_place_global.odb
 scan_stitch: $(LAYOUT_DIR)/5_scan_stitch.odb
 place_detail: $(LAYOUT_DIR)/6_place_detail.odb
 place: place_detail
-layout_pictures: $(LAYOUT_DIR)/layout.png
+layout_pictures: $(LAYOUT_DIR)/layout.png $(LAYOUT_DIR)/routed.png
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(call layout_stamp,flow/floorplan.tcl flow/settings.tcl $(SYNTH_NETLIST))
 	$(call layout_stage,floorplan)
@@ -92,6 +92,10 @@ $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/6_place_detail.odb $(call layout_stamp,f
 
 # The check holds a stage's placement to the floorplan and scan targets, by default the last.
 CHECK_STAGE ?= 6_place_detail
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/wcb.gds $(call layout_stamp,flow/picture_routed.tcl flow/settings.tcl)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads $(THREADS) -exit flow/picture_routed.tcl \
+	    > $(LAYOUT_DIR)/picture_routed.log 2>&1 || (tail -30 $(LAYOUT_DIR)/picture_routed.log; exit 1)
+
 check_floorplan: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
 	PLACED_DEF=$(LAYOUT_DIR)/$(CHECK_STAGE).def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	    > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
