@@ -65,6 +65,8 @@ port               dir   width meaning
 ``eg_dat_credit``  in    1     one data credit returned per cycle that it is high
 ================== ===== ===== =================================================================
 
+Every request and data field holds its value while ``eg_req_valid`` is low.
+
 Lookup (east edge)
 ~~~~~~~~~~~~~~~~~~
 
@@ -111,9 +113,9 @@ A flush is requested for an entry when:
 * a configuration packet or a BIST start is waiting (every entry),
 * combining is disabled (every entry, at allocation).
 
-A flush requested for an entry of a strict stream is passed on to every older entry of the same stream, one link per cycle for the whole array.
+A flush requested for an entry of a strict stream is passed on to every older entry of the same stream, one link per cycle for the whole array. A line so flushed, with ``k`` older open lines of its stream and no other flush being passed on, is at the east ports within ``8 + 2k`` cycles of its trigger when credits are available.
 
-The timer makes the first write of a line visible in bounded time even when the line is written over and over. A write accepted in cycle ``t`` to an otherwise idle block reaches the east ports by cycle ``t + timeout + 10``, when credits are available and no earlier line of its stream or its line is waiting.
+The timer makes the first write of a line visible in bounded time even when the line is written over and over. A write accepted in cycle ``t`` to an otherwise idle block reaches the east ports by cycle ``t + timeout + 10``, when credits are available and no earlier line of its stream or its line is waiting. When no other trigger flushes its line, it reaches them no earlier than cycle ``t + timeout + 4``, because the timer starts at allocation in stage I1 and the drain takes three more stages (the design gives ``t + timeout + 6``).
 
 Drain
 ~~~~~
@@ -153,7 +155,7 @@ pending entry, a wait slot free                  ``hit`` (1); later ``released``
 pending entry, all eight wait slots taken        ``blocked`` (2), once; the fabric retries later
 ================================================ ======================================================================
 
-A hit or a blocked lookup requests a flush of the tail that it found. When that tail leaves while the lookup is being resolved, the lookup still takes a wait slot (or is answered ``blocked`` when none is free), and its ``released`` response can follow the ``hit`` at once. The id of a hit stays in use until its ``released`` response, so a hit lookup gets exactly two responses and every other lookup exactly one. Responses for one id keep their order. Responses for different ids come in no fixed order. ``rs_req_ready`` falls when the response queue cannot take a lookup's responses.
+A hit or a blocked lookup requests a flush of the tail that it found. When that tail leaves while the lookup is being resolved, the lookup still takes a wait slot (or is answered ``blocked`` when none is free), and its ``released`` response can follow the ``hit`` at once. The id of a hit stays in use until its ``released`` response, so a hit lookup gets exactly two responses and every other lookup exactly one. Responses for one id keep their order. Responses for different ids come in no fixed order, but wait-slot responses and queued responses take turns. Not counting cycles in which ``rs_rsp_ready`` is low, a lookup's first response is offered within 24 cycles of its acceptance, and the ``released`` response of a hit within 24 cycles of the cycle in which the line that it found is at the east ports. ``rs_rsp_id`` and ``rs_rsp_status`` hold their values while ``rs_rsp_valid`` is low and while a response waits for ``rs_rsp_ready``. ``rs_req_ready`` falls when the response queue cannot take a lookup's responses.
 
 A fall of ``eg_active`` (a core reset) cancels every lookup that has been accepted and not fully answered. The fabric must free those ids, and send the lookups again after ``eg_active`` rises.
 

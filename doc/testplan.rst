@@ -58,6 +58,12 @@ reset                            the outputs that the Resets table names are low
                                  between the fall of ``rst_n`` and the next edge
 unknown values                   no X on ``in_ready``, ``rs_req_ready``, ``eg_active``, the valids, the fields of a
                                  valid beat or response, or ``tdo`` while shifting
+fields hold                      the east request and data fields do not change while ``eg_req_valid`` is low, nor
+                                 the response fields while ``rs_rsp_valid`` is low or a response waits for
+                                 ``rs_rsp_ready``, across resets too
+response time                    a first response within 24 cycles of the lookup, and a hit's ``released`` within
+                                 24 cycles of the last departure of a line holding a write to its line accepted by
+                                 the lookup's cycle, not counting cycles with ``rs_rsp_ready`` low
 end                              every write has left and every lookup is answered, else the run reports a lost line
                                  or a deadlock
 ================================ ===================================================================================
@@ -102,6 +108,26 @@ ids reused after their release                                ``released`` once 
 combining disabled                                            one line per beat, full beat as opcode 1
 ============================================================= ==========================================================
 
+Every entry
+-----------
+
+An idle block allocates entries from 0 upward, so the capacity run writes lines in a row to distinct addresses and
+knows the entry of each. It checks each rule at every entry number, and checks the tag of every line against the
+lowest free entry.
+
+* Two lines written in turn on one strict stream, with credits withheld. No beat may merge (the tail is never its
+  stream's youngest entry), at least 50 entries fill before ``in_ready`` falls, and every line leaves alone in entry
+  0 to 51 once credits return.
+* Upper halves of 44 lines fill entries 0 to 43 with timeout 4000 (a 45th would start capacity flushes). The lower
+  halves complete them from entry 43 down, one every three cycles, and each full line must leave within the drain
+  limit.
+* Timer sweep: eight rounds of 44 partial lines, one a cycle, on relaxed streams with timeouts 56 to 63, each round
+  started at another cycle modulo 8. Each line must leave between ``t + timeout + 4`` and ``t + timeout + 10``.
+  The design gives ``t + timeout + 6``.
+* Stream flush: a full line behind 43 open lines of its strict stream must leave within ``8 + 2k`` cycles (92 of
+  94 measured), and two chains in alternate entries are flushed one by a full line and one by a lookup of its newest
+  line.
+
 Runs
 ----
 
@@ -117,38 +143,44 @@ run                             cycles  content
                                         streams, timeout 0, combining disabled
 ``+test=streams``               7,100   all 16 streams with lookups; configuration packets in mid-traffic change
                                         the strict mask and timeout (barrier); slow and bursty credits
-``+test=lookups``               5,900   the directed model cases; a hit on an open line with timeout 4000 must be
+``+test=lookups``               6,200   the directed model cases; a hit on an open line with timeout 4000 must be
                                         released within 120 cycles; many lookups on 12 lines with responses held
-                                        back and slow credits
+                                        back and slow credits; misses offered every cycle after 12 cycles of
+                                        ``rs_rsp_ready`` low, with a hit every 24 cycles that must still be
+                                        answered in time
 ``+test=hazards``               5,200   halves of a line back to back (40 times), one line written every cycle,
                                         two streams alternating on one line, lookups in the same cycle as and one
                                         cycle after a write and beside a write that allocates behind the tail, a
                                         write to a line around the cycle its tail leaves followed by reuse of the
                                         freed entry (R3, offsets 2 to 14 cycles, three variants), entry 0 for the
                                         first line of an idle block
-``+test=capacity``              3,300   80 lines with no credit (ingress must stall, then all drain); capacity
+``+test=capacity``              5,000   80 lines with no credit (ingress must stall, then all drain); capacity
                                         flushes with timeout 2000; credits withheld in mid-stream, then at least
-                                        380 lines in the 400 cycles that follow; data credits alone withheld
-``+test=reset``                 2,900   ``rst_n`` alone three times in mid-traffic, at three phases of the cycle,
+                                        380 lines in the 400 cycles that follow; data credits alone withheld;
+                                        the entry sweeps above
+``+test=reset``                 3,000   ``rst_n`` alone three times in mid-traffic, at three phases of the cycle,
                                         with a hit waiting in a slot; beats and a lookup waiting through the
                                         reset; 4 credits returned from the first cycle of ``eg_active`` with
                                         pulses during the reset, and 5 full lines of which exactly 4 must leave;
-                                        the cancelled id sent again; 600 lines after; ``trst_n`` alone in traffic
+                                        the cancelled id sent again; ``rst_n`` three more times while full lines
+                                        of many streams leave one a cycle; 600 lines after; ``trst_n`` alone in
+                                        traffic
 ``+test=tap``                   12,200  Capture-IR, IDCODE after ``trst_n`` and by instruction, BYPASS and an
                                         unused code; a run with traffic; ``trst_n`` alone in traffic, status kept;
                                         ``trst_n`` during a run; ``rst_n`` during a run (status cleared, a run bit
                                         left at 1 starts nothing, the next 0 then 1 starts a run)
-``+test=bist``                  3,200   timeout ffff with 21 open lines, BIST started through the TAP: the open
+``+test=bist``                  3,300   timeout ffff with 21 open lines, BIST started through the TAP: the open
                                         line must leave within 100 cycles (R7), the run must end, status 003, no
-                                        beat or lookup taken during the run, every earlier line gone, then entry 0
-                                        and traffic again
+                                        beat or lookup taken during the run while 61 beats and 13 lookups are
+                                        offered throughout, every earlier line gone, then entry 0 and traffic
+                                        again
 ``+test=bist +macro_fault=...`` 3,200   the same with ``u_data3`` broken in its model: status 021, and lines kept to
                                         the bytes of a sound data macro
 ``+test=random +seed=1`` and 2  4,800   eight phases of random traffic, lookups, configuration packets (combining,
                                         timeout, strict mask) and a credit stall
 =============================== ======= =========================================================================
 
-The twelve runs take about 3.5 s together in Verilator on this machine.
+The twelve runs take about 3 s together in Verilator on this machine (0.07 s to 0.44 s each), and 7.5 s in the sign-off bench check under load.
 
 Coverage of the design review
 -----------------------------
@@ -176,8 +208,9 @@ S6   ``+test=reset``: resets at three phases of the cycle; east valids do not ch
 Limits of the checks
 --------------------
 
-* Timing the specification leaves free is not judged: when a partial line leaves before its timeout, and the order of
-  lines of different streams or of a relaxed stream.
+* Timing the specification leaves free is not judged: when a partial line leaves before its timeout in traffic with
+  other triggers, and the order of lines of different streams or of a relaxed stream. The earliest departure of a
+  timed-out line is judged in the timer sweep alone.
 * The bench allows 32 cycles from the TAP's Update-DR to the stop of the ingress at a BIST start, and 6,000 cycles to
   the end of a run. The specification states neither.
 * A beat taken at the first edge after ``rst_n`` falls is treated as lost with the entries.

@@ -188,6 +188,8 @@ module wcb_tb;
   localparam int        DRAIN_LIMIT = 8;          // last beat to east ports
   localparam int        TIMEOUT_MARGIN = 10;      // timer expiry to east ports
   localparam int        CREDIT_SLACK = 4;         // credits that may be in flight inside the block
+  localparam int        TIMER_MIN = 4;            // acceptance plus timeout to the earliest timed-out line
+  localparam int        RESPONSE_LIMIT = 24;      // lookup acceptance or line departure to its response
   localparam bit [31:0] IDCODE = 32'h0C5E_A001;
 
   // BENCH STATE
@@ -197,6 +199,7 @@ module wcb_tb;
   int         errors = 0;
   int         watchdog_cycles = 40000;
   bit         finishing = 1'b0;
+  bit         trace_printed = 1'b0;
   trace_t     trace[32];
   int         trace_depth = 32;
 
@@ -210,6 +213,11 @@ module wcb_tb;
   bit         fall_pending = 1'b0;
   bit [3:0]   fall_values;
   bit         active_sampled = 1'b0;
+
+  // east fields at the previous edge
+  logic [638:0] east_fields_sampled;
+  logic [9:0]   response_fields_sampled;
+  bit           response_held = 1'b0;
 
   // configuration as the bench set it
   bit         cfg_combine = 1'b1;
@@ -229,6 +237,8 @@ module wcb_tb;
   int         accepted_beats = 0;
   int         excuse_sum[$];
   int         low_sum[$];
+  int         rsp_low_sum[$];
+  int         response_worst = 0;
 
   // ingress driver
   beat_t      ingress_queue[$];
@@ -280,11 +290,11 @@ module wcb_tb;
     $finish;
   endtask
 
+  // The trace of the ports goes out from the monitor, once, so that this function stays
+  // small wherever the simulator expands it in place.
   function automatic void fail(string message);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors == 1)
-      print_trace();
   endfunction
 
   function automatic string choose(bit condition, string yes, string no);
@@ -604,11 +614,31 @@ module wcb_tb;
     id_owner[rs_req_id] = lookups.size() - 1;
   endfunction
 
+  function automatic int rsp_lows(int from, int to);
+    if (from < 0)
+      from = 0;
+    return rsp_low_sum[to] - rsp_low_sum[from];
+  endfunction
+
+  // Responses are judged against the response limit, less the cycles in which the fabric
+  // held rs_rsp_ready low.
+  function automatic void check_response_time(lookup_t l, int from, string what);
+    int wait_cycles = cycle - from - rsp_lows(from, cycle);
+    if (wait_cycles > response_worst)
+      response_worst = wait_cycles;
+    if (wait_cycles > RESPONSE_LIMIT) begin
+      fail($sformatf("lookup id %0d of line %010h (taken at edge %0d): %s at edge %0d, %0d cycles with rs_rsp_ready high after edge %0d, over %0d",
+                     l.id, l.line, l.cycle, what, cycle, wait_cycles, from, RESPONSE_LIMIT));
+      print_line_history(l.line, l.cycle - 40);
+    end
+  endfunction
+
   function automatic void accept_response();
     int      index;
     lookup_t l;
     bit      must_see;
     bit      must_release;
+    int      found_leave;
     if ($isunknown({rs_rsp_id, rs_rsp_status})) begin
       fail("unknown response fields");
       return;
@@ -628,6 +658,7 @@ module wcb_tb;
                    || (writes[l.newest].leave >= 0 && writes[l.newest].leave <= l.cycle);
     if (l.state == 0) begin
       l.first = rs_rsp_status;
+      check_response_time(l, l.cycle, "first response");
       case (rs_rsp_status)
         2'd0: begin
           if (must_see)
@@ -667,6 +698,13 @@ module wcb_tb;
       else if (l.must >= 0 && cycle < writes[l.must].leave)
         fail($sformatf("lookup id %0d released at edge %0d previous its line left at edge %0d",
                        l.id, cycle, writes[l.must].leave));
+      // The tail that the hit found left no later than the last line that has left with a
+      // write to its line accepted by the lookup's cycle.
+      found_leave = l.hit_cycle;
+      for (int s = l.newest; s >= 0 && s > l.newest - 600; s--)
+        if (writes[s].line == l.line && writes[s].leave > found_leave)
+          found_leave = writes[s].leave;
+      check_response_time(l, found_leave, "released after its hit");
       l.state = 2;
     end
     if (l.state == 2) begin
@@ -723,6 +761,10 @@ module wcb_tb;
     trace_t t;
 
     cycle++;
+    if (errors > 0 && !trace_printed) begin
+      trace_printed = 1'b1;
+      print_trace();
+    end
 
     // reset windows
     if (!rst_n) begin
@@ -752,8 +794,27 @@ module wcb_tb;
                        {in_ready, rs_req_ready, eg_active, eg_req_valid, eg_dat_valid, rs_rsp_valid}));
     end
 
+    // Fields change only with a beat or a response that is taken, so they hold while the
+    // valid is low and while a response waits for rs_rsp_ready.
+    if (reset_seen) begin
+      logic [638:0] east_fields;
+      logic [9:0]   response_fields;
+      east_fields = {eg_req_opcode, eg_req_addr, eg_req_mask, eg_req_stream, eg_req_tag, eg_dat_data, eg_dat_tag};
+      response_fields = {rs_rsp_id, rs_rsp_status};
+      if (eg_req_valid !== 1'b1 && eg_dat_valid !== 1'b1 && east_fields !== east_fields_sampled)
+        fail($sformatf("east request or data fields changed while eg_req_valid was low (tag %0d, line %010h, stream %0d)",
+                       eg_req_tag, eg_req_addr, eg_req_stream));
+      if ((rs_rsp_valid !== 1'b1 || response_held) && response_fields !== response_fields_sampled)
+        fail($sformatf("response fields changed to id %0d status %0d while %s", rs_rsp_id, rs_rsp_status,
+                       choose(response_held, "a response waited for rs_rsp_ready", "rs_rsp_valid was low")));
+      east_fields_sampled = east_fields;
+      response_fields_sampled = response_fields;
+      response_held = (rs_rsp_valid === 1'b1) && (rs_rsp_ready !== 1'b1) && rst_n;
+    end
+
     // ingress
     low_sum.push_back(low_sum[low_sum.size() - 1] + int'(in_ready !== 1'b1));
+    rsp_low_sum.push_back(rsp_low_sum[rsp_low_sum.size() - 1] + int'(rs_rsp_ready !== 1'b1));
     if (started && in_valid && in_ready === 1'b1)
       accept_beat();
 
@@ -1154,6 +1215,7 @@ module wcb_tb;
       trace[i].cycle = 0;
     excuse_sum.push_back(0);
     low_sum.push_back(0);
+    rsp_low_sum.push_back(0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -1203,6 +1265,7 @@ module wcb_tb;
 
     wait_idle("end of test");
     check_wait_slots();
+    $display("longest response wait: %0d cycles with rs_rsp_ready high", response_worst);
     finish_test();
   end
 
@@ -1513,6 +1576,43 @@ module wcb_tb;
   endfunction
 
   // LOOKUPS
+  // Misses offered every cycle keep the response queue busy while hits wait in slots. The
+  // fabric first holds rs_rsp_ready low to fill the queue, and every hit must still be
+  // answered within the response limit.
+  task automatic lookup_queue_pressure();
+    bit [39:0] held[8];
+    int        first, id;
+    send_config(-1, 4000, -1);
+    wait_idle("configuration");
+    for (int i = 0; i < 8; i++) begin
+      held[i] = {8'h41, 32'($urandom)};
+      send(held[i], bytes_mask(8 * i, 8), 4'(i));
+    end
+    wait_ingress();
+    tick(4);
+    first = lookups.size();
+    response_ready_pct = 0;
+    for (int c = 0; c < 240; c++) begin
+      if (c == 12)
+        response_ready_pct = 100;
+      if (lookup_queue.size() < 2) begin
+        id = free_id();
+        if (id >= 0 && c % 24 == 20 && c / 24 < 8)
+          probe(held[c / 24], id);
+        else if (id >= 0)
+          probe({8'h42, 32'($urandom)}, id);
+      end
+      tick();
+    end
+    wait_idle("lookups with a busy response queue");
+    id = 0;
+    for (int i = first; i < lookups.size(); i++)
+      if (lookups[i].first == 1)
+        id++;
+    if (id != 8)
+      fail($sformatf("%0d of 8 lookups of open lines were hit while misses kept the response queue busy", id));
+  endtask
+
   task automatic test_lookups();
     bit [39:0] line;
     int        id;
@@ -1549,6 +1649,7 @@ module wcb_tb;
     mesh_rate_pct = 40;
     random_traffic(1500);
     mesh_rate_pct = 100;
+    lookup_queue_pressure();
     send_config(-1, 64, 16'hffff);
   endtask
 
@@ -1668,6 +1769,167 @@ module wcb_tb;
     random_traffic(1500);
   endtask
 
+  // EVERY ENTRY
+  // An idle block allocates entries from 0 upward, so lines written in a row to distinct
+  // addresses land in known entries, and each rule is tried at every entry number.
+
+  // Two lines written in turn on one strict stream: the tail of each line is never its
+  // stream's youngest entry, so every beat allocates, and with no credit the beats fill
+  // the entries in order.
+  task automatic sweep_youngest();
+    bit [39:0] line[2];
+    int        first_seq, first_line, held;
+    send_config(-1, 4000, 16'hffff);
+    wait_idle("configuration");
+    starve_credits();
+    line[0] = {8'h63, 32'($urandom)};
+    line[1] = line[0] + 1;
+    first_seq = writes.size();
+    first_line = sent_lines.size();
+    for (int k = 0; k < 56; k++)
+      send(line[k % 2], bytes_mask(8 * (k % 8), 8), 4'd5);
+    tick(150);
+    held = writes.size() - first_seq;
+    if (held < 50)
+      fail($sformatf("%0d alternating beats taken with no credit, so fewer than 50 entries filled", held));
+    restore_credits();
+    send_config(-1, 64, -1);
+    wait_idle("alternating lines on a strict stream");
+    for (int k = 0; k < held && k < 52; k++) begin
+      write_t w = writes[first_seq + k];
+      if (w.sent < 0)
+        continue;
+      if (sent_lines[w.sent].count != 1)
+        fail($sformatf("beat %0d of two lines alternating on a strict stream merged into entry %0d", k,
+                       sent_lines[w.sent].tag));
+      else if (sent_lines[w.sent].tag != 6'(k))
+        fail($sformatf("beat %0d of two lines alternating on a strict stream took entry %0d, not the lowest free entry %0d",
+                       k, sent_lines[w.sent].tag, k));
+    end
+  endtask
+
+  // Upper halves fill entries 0 to 43 (one more and capacity flushes start); the lower
+  // halves then complete them from the top entry down, so that each grant wraps past the
+  // previous one, and each full line must leave within the drain limit.
+  task automatic sweep_full_lines();
+    bit [39:0] base = {8'h64, 32'($urandom)};
+    int        first_seq, seq;
+    send_config(-1, 4000, 16'h0000);
+    wait_idle("configuration");
+    first_seq = writes.size();
+    for (int i = 0; i < 44; i++)
+      send(base + i, ~bytes_mask(0, 32), 4'(i % 16));
+    wait_ingress();
+    tick(20);
+    for (int i = 0; i < 44; i++)
+      if (writes[first_seq + i].leave != -1)
+        fail($sformatf("entry sweep: the open half line %0d left with timeout 4000 and nothing to flush it", i));
+    for (int j = 0; j < 44; j++) begin
+      int i = 43 - j;
+      send(base + i, bytes_mask(0, 32), 4'(i % 16));
+      tick(3);
+    end
+    wait_idle("full lines in every entry");
+    for (int i = 0; i < 44; i++) begin
+      seq = writes[first_seq + i].sent;
+      if (seq < 0)
+        continue;
+      if (sent_lines[seq].tag != 6'(i))
+        fail($sformatf("entry sweep: line %0d of an idle block took entry %0d", i, sent_lines[seq].tag));
+      if (sent_lines[seq].count != 2 || sent_lines[seq].opcode != 1)
+        fail($sformatf("entry sweep: entry %0d did not leave as one full line of two halves", i));
+    end
+  endtask
+
+  // Lines that only their timers flush leave between acceptance plus timeout plus
+  // TIMER_MIN and acceptance plus timeout plus TIMEOUT_MARGIN. Each round starts at
+  // another cycle modulo 8, so each entry's deadline takes every value modulo 8.
+  task automatic sweep_timers();
+    int first_seq, early, late;
+    early = 1000;
+    late = -1000;
+    for (int round = 0; round < 8; round++) begin
+      bit [39:0] base = {8'h65, 24'($urandom), 8'(round)};
+      int        timeout = 56 + round;
+      send_config(-1, timeout, 16'h0000);
+      wait_idle("configuration");
+      while ((cycle + timeout) % 8 != round)
+        tick();
+      first_seq = writes.size();
+      for (int i = 0; i < 44; i++)
+        send(base + i, bytes_mask(8 * (i % 8), 8 + 8 * (round % 3)), 4'(i % 16));
+      wait_idle("timer sweep");
+      for (int i = 0; i < 44; i++) begin
+        write_t w = writes[first_seq + i];
+        int     offset = w.leave - w.cycle - timeout;
+        if (offset < early)
+          early = offset;
+        if (offset > late)
+          late = offset;
+        if (w.sent >= 0 && sent_lines[w.sent].tag != 6'(i))
+          fail($sformatf("timer sweep: line %0d of an idle block took entry %0d", i, sent_lines[w.sent].tag));
+        if (offset < TIMER_MIN || offset > TIMEOUT_MARGIN)
+          fail($sformatf("timer: line %0d (entry %0d) accepted at edge %0d with timeout %0d left at edge %0d, %0d cycles after the timeout, expected %0d to %0d",
+                         i, sent_lines[w.sent].tag, w.cycle, timeout, w.leave, offset, TIMER_MIN, TIMEOUT_MARGIN));
+      end
+    end
+    $display("timer sweep: lines left %0d to %0d cycles after acceptance plus timeout", early, late);
+  endtask
+
+  // A strict stream's flush travels one link a cycle to every older entry of the stream,
+  // and the lines then leave one a cycle, so with k older lines open the flushed line
+  // leaves within DRAIN_LIMIT + 2k cycles.
+  task automatic sweep_propagation();
+    bit [39:0] base;
+    int        full_seq, bound, id, index;
+    send_config(-1, 3000, 16'hffff);
+    wait_idle("configuration");
+
+    // one chain through entries 0 to 42, flushed by a full line in entry 43
+    base = {8'h66, 32'($urandom)};
+    for (int i = 0; i < 43; i++)
+      send(base + i, bytes_mask(8 * (i % 8), 8), 4'd3);
+    send(base + 43, FULL, 4'd3);
+    wait_ingress();
+    full_seq = writes.size() - 1;
+    wait_idle("stream flush through 43 entries");
+    bound = DRAIN_LIMIT + 2 * 43;
+    $display("stream flush: the full line left %0d cycles after its beat with 43 older lines open (limit %0d)",
+             writes[full_seq].leave - writes[full_seq].cycle, bound);
+    if (writes[full_seq].leave - writes[full_seq].cycle > bound)
+      fail($sformatf("stream flush: a full line with 43 older open lines of its strict stream left %0d cycles after its beat, over %0d",
+                     writes[full_seq].leave - writes[full_seq].cycle, bound));
+
+    // two chains in alternate entries; a full line flushes the even chain, and a lookup
+    // of the newest odd line flushes the odd chain
+    base = {8'h67, 32'($urandom)};
+    for (int i = 0; i < 42; i++)
+      send(base + i, bytes_mask(8 * (i % 8), 8), (i % 2) ? 4'd8 : 4'd7);
+    send(base + 42, FULL, 4'd7);
+    wait_ingress();
+    full_seq = writes.size() - 1;
+    bound = DRAIN_LIMIT + 2 * 21;
+    while (writes[full_seq].leave < 0 && cycle - writes[full_seq].cycle <= bound + 20)
+      tick();
+    if (writes[full_seq].leave < 0 || writes[full_seq].leave - writes[full_seq].cycle > bound)
+      fail($sformatf("stream flush: a full line with 21 older open lines of its strict stream, in alternate entries, left at edge %0d, beat at edge %0d, limit %0d",
+                     writes[full_seq].leave, writes[full_seq].cycle, bound));
+    for (int i = 1; i < 42; i += 2)
+      if (writes[full_seq - 42 + i].leave >= 0)
+        fail($sformatf("stream flush: line %0d of another stream left with timeout 3000 and nothing to flush it", i));
+    id = free_id();
+    index = lookups.size();
+    probe(base + 41, id);
+    wait_idle("lookup flush through 21 entries");
+    if (lookups[index].first != 1)
+      fail($sformatf("lookup of an open line answered %0d, expected hit", lookups[index].first));
+    else if (lookups[index].done_cycle - lookups[index].cycle > DRAIN_LIMIT + 2 * 21 + RESPONSE_LIMIT)
+      fail($sformatf("lookup flush: released %0d cycles after the lookup with 21 older open lines on the stream, over %0d",
+                     lookups[index].done_cycle - lookups[index].cycle, DRAIN_LIMIT + 2 * 21 + RESPONSE_LIMIT));
+    send_config(-1, 64, 16'hffff);
+    wait_idle("configuration");
+  endtask
+
   // CAPACITY AND CREDITS
   task automatic test_capacity();
     int        first_line, lines_start;
@@ -1730,6 +1992,14 @@ module wcb_tb;
     random_traffic(150);
     restore_credits();
     random_traffic(600);
+    wait_idle("credits");
+
+    mesh_latency_min = 3;
+    mesh_latency_max = 3;
+    sweep_youngest();
+    sweep_full_lines();
+    sweep_timers();
+    sweep_propagation();
   endtask
 
   // CORE RESET ALONE
@@ -1805,6 +2075,20 @@ module wcb_tb;
                        lookups[index].first));
       restore_credits();
       wait_idle("after core reset");
+    end
+
+    // A reset while lines stream out, one a cycle, on many streams: the east fields must
+    // hold while the valids fall.
+    for (int round = 0; round < 3; round++) begin
+      line = {8'h73, 24'($urandom), 8'(round)};
+      a = accepted_beats;
+      for (int i = 0; i < 40; i++)
+        send(line + 40'(i << 8), FULL, 4'(i));
+      while (accepted_beats - a < 20 + 3 * round)
+        tick();
+      core_reset(3 + round, phases[round]);
+      wait_active();
+      wait_idle("lines streaming at a core reset");
     end
 
     // throughput after a reset
@@ -1947,7 +2231,7 @@ module wcb_tb;
     bit [10:0] status;
     bit [63:0] be, wide_be;
     bit [39:0] line, held_line;
-    int        open_seq, start, held_seq, held_probe, good, first_line;
+    int        open_seq, start, held_seq, held_probe, good, first_line, offered_seq;
     string     names[9] = '{"u_data0", "u_data1", "u_data2", "u_data3", "u_data4", "u_data5", "u_data6",
                             "u_data7", "u_mask"};
 
@@ -1999,6 +2283,11 @@ module wcb_tb;
     send(held_line, be, 4'd6);
     held_probe = lookups.size();
     probe({8'h93, 32'($urandom)}, free_id());
+    offered_seq = writes.size();
+    for (int i = 0; i < 60; i++)
+      send({8'h96, 32'(i)}, be, 4'(i % 4));
+    for (int i = 0; i < 12; i++)
+      probe({8'h97, 32'(i)}, free_id());
     tap_instruction(4'h5);
     if (writes[open_seq].leave < 0 || writes[open_seq].leave - start > 100)
       fail($sformatf("R7: the open partial line had not left 100 cycles after the BIST start (timeout ffff), leave %0d, start %0d",
@@ -2015,10 +2304,18 @@ module wcb_tb;
     if (held_seq >= 0 && writes[held_seq].cycle > start + 32 && writes[held_seq].cycle <= bist_busy_cycle)
       fail($sformatf("ingress took a beat at edge %0d, during the BIST run (start %0d, still running at %0d)",
                      writes[held_seq].cycle, start, bist_busy_cycle));
-    if (lookups.size() > held_probe && lookups[held_probe].cycle > start + 32
-        && lookups[held_probe].cycle <= bist_busy_cycle)
-      fail($sformatf("lookup taken at edge %0d, during the BIST run (start %0d, still running at %0d)",
-                     lookups[held_probe].cycle, start, bist_busy_cycle));
+    for (int i = held_probe; i < lookups.size(); i++)
+      if (lookups[i].cycle > start + 32 && lookups[i].cycle <= bist_busy_cycle) begin
+        fail($sformatf("lookup taken at edge %0d, during the BIST run (start %0d, still running at %0d)",
+                       lookups[i].cycle, start, bist_busy_cycle));
+        break;
+      end
+    for (int i = offered_seq; i < writes.size(); i++)
+      if (writes[i].cycle > start + 32 && writes[i].cycle <= bist_busy_cycle) begin
+        fail($sformatf("ingress took a beat at edge %0d, during the BIST run (start %0d, still running at %0d)",
+                       writes[i].cycle, start, bist_busy_cycle));
+        break;
+      end
 
     // the first line after the run takes entry 0
     send_config(-1, 64, -1);
