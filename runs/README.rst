@@ -12,8 +12,18 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 001   global route                 global routes  met        0 ps     met        55 edges   --    8,513
 002   GDS, sign-off timing         sign-off       +57.6 ps   0 ps     +12.7 ps   2 edges    0     8,736
 003   GDS, sign-off timing         sign-off       +57.3 ps   0 ps     +12.9 ps   3 edges    0     8,550
+004   detailed placement, 3 sizes  placement      +58.2 ps   0 ps     --         --         --    7,669
+005   detailed placement           placement      +59.4 ps   0 ps     --         --         --    --
+006   GDS, sign-off groups         sign-off       met        0 ps     met        --         0     --
+007   GDS, power and ir            flow (eco)     +54.3 ps   0 ps     +15.5 ps   --         0     8,536
+008   GDS, sign-off groups         sign-off       met        0 ps     met        --         0     --
 ===== ============================ ============== ========== ======== ========== ========== ===== ============
 
 * 001: first clock tree and global route (``001-cts-route-global.rst``).
 * 002: port buffers, M6 reserve, first routed layout and GDS (``002-first-gds.rst``).
 * 003: hold delay cells, the layout signed off for timing (``003-hold-cells.rst``).
+* 004: the choice of ENTRIES from three placements (``004-entries.rst``).
+* 005: scan chain order and net names (``005-scan-order.rst``).
+* 006: first sign-off of the routed layout without the function group (``006-first-signoff-groups.rst``).
+* 007: power grid and bump feed against the IR limit (``007-power-grid.rst``).
+* 008: delay cells kept out of slew repair, and the own checks on the routed layout (``008-delay-cells-signoff.rst``).
