@@ -19,6 +19,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 detailed_placement
 
+# An overlap, a cell off its row or in a macro's halo stops the flow here.
+check_placement -report_file_name $layout_dir/place_global_placement.rpt
+
 estimate_parasitics -placement
 foreach mode $modes {
     set scene [sta::find_scene ${mode}_ss]
