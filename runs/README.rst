@@ -17,6 +17,7 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 006   GDS, sign-off groups         sign-off       met        0 ps     met        --         0     --
 007   GDS, power and ir            flow (eco)     +54.3 ps   0 ps     +15.5 ps   --         0     8,536
 008   GDS, sign-off groups         sign-off       met        0 ps     met        --         0     --
+009   GDS, whole sign-off (part)   sign-off       +54.6 ps   0 ps     +12.3 ps   --         --    --
 ===== ============================ ============== ========== ======== ========== ========== ===== ============
 
 * 001: first clock tree and global route (``001-cts-route-global.rst``).
@@ -27,3 +28,4 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 * 006: first sign-off of the routed layout without the function group (``006-first-signoff-groups.rst``).
 * 007: power grid and bump feed against the IR limit (``007-power-grid.rst``).
 * 008: delay cells kept out of slew repair, and the own checks on the routed layout (``008-delay-cells-signoff.rst``).
+* 009: a whole sign-off run on the reworked grid, unfinished (``009-whole-signoff-partial.rst``).
