@@ -100,7 +100,8 @@ module wcb_egress
     if (read_enable) begin
       drain_row <= read_row;
       drain_line <= read_line;
-      drain_stream <= entry_stream[read_row];
+      // A row past the last entry, which the issue never selects, reads zero.
+      drain_stream <= (read_row < ROW_BITS'(ENTRIES)) ? entry_stream[read_row] : '0;
     end
   end
 

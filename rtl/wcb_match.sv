@@ -64,6 +64,7 @@ module wcb_match
   end
 
   // DRAIN ADDRESS
-  assign drain_line = line_q[drain_row];
+  // A row past the last entry reads zero, so that no read of the array is out of range.
+  assign drain_line = (drain_row < ROW_BITS'(ENTRIES)) ? line_q[drain_row] : '0;
 
 endmodule

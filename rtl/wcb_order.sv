@@ -46,6 +46,7 @@ module wcb_order
   logic [ENTRIES-1:0][ROW_BITS-1:0]   line_pred;
   logic [ENTRIES-1:0]                 stream_wait;
   logic [ENTRIES-1:0][ROW_BITS-1:0]   stream_pred;
+  logic [ROW_BITS-1:0]                propagate_index;
   logic [ENTRIES-1:0]                 propagated;     // flush already passed to the stream predecessor
 
   // STREAM TABLE
@@ -170,7 +171,10 @@ module wcb_order
   // One link per cycle for the whole array, taken in round-robin order.
   assign propagate_request = entry_valid & entry_flush & stream_waiting & ~propagated;
   assign propagate_grant = round_robin(propagate_request, propagate_start);
-  assign propagate_row = stream_pred[encode(propagate_grant)];
+  // The grant is one-hot; a row past the last entry, which a one-hot grant never encodes,
+  // reads zero, so that no read of the array is out of range.
+  assign propagate_index = encode(propagate_grant);
+  assign propagate_row = (propagate_index < ROW_BITS'(ENTRIES)) ? stream_pred[propagate_index] : '0;
   assign propagate_flush = (|propagate_grant) ? decode(propagate_row) : '0;
 
   // FLUSH REQUESTS
