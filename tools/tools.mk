@@ -30,9 +30,8 @@ $(SYNTH_DIR)/wcb.v: tools/synth.tcl design.json $(RTL_FILES) constraints/wcb_fun
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder of the synthesis run with its inputs one level down. The scan outputs, which only the
-# scanned netlist drives, are compared in neither design. An x of the reference may take any
-# value, because the match, order and egress units read past the end of 52-entry arrays, where
-# the RTL gives x; without that the search finds no relation between the registers.
+# scanned netlist drives, are compared in neither design. An x of the reference is held free:
+# no read of the RTL is out of range, so none is needed.
 EQ_NETLIST ?= $(SYNTH_DIR)/wcb.v
 EQ_ROOT = $(realpath $(SYNTH_DIR))
 EQ_DIR = $(EQ_ROOT)/eqcheck
