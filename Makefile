@@ -19,7 +19,7 @@ model:
 
 # SIGN-OFF OF THE FUNCTION
 bench:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff-bench
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # CONSTRAINTS ON THE STITCHED PLACEMENT
 early: $(LAYOUT_DIR)/5_scan_stitch.odb
