@@ -38,11 +38,14 @@ ci:
 
 # WHOLE SIGN-OFF
 # The layout is rebuilt from the checkout, then the project's own checks and the sign-off run.
+# A failing own check does not stop the sign-off run, but fails the target.
 signoff:
 	$(MAKE) gds layout_pictures
-	$(MAKE) check_floorplan CHECK_STAGE=11_finish
-	$(MAKE) checks SCAN_NETLIST=$(LAYOUT_DIR)/wcb.v XCHECK_NETLIST=$(LAYOUT_DIR)/wcb.v
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+	status=0; \
+	$(MAKE) -k check_floorplan CHECK_STAGE=11_finish || status=1; \
+	$(MAKE) -k checks SCAN_NETLIST=$(LAYOUT_DIR)/wcb.v XCHECK_NETLIST=$(LAYOUT_DIR)/wcb.v || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
