@@ -123,7 +123,9 @@ lowest free entry.
   limit.
 * Timer sweep: eight rounds of 44 partial lines, one a cycle, on relaxed streams with timeouts 56 to 63, each round
   started at another cycle modulo 8. Each line must leave between ``t + timeout + 4`` and ``t + timeout + 10``.
-  The design gives ``t + timeout + 6``.
+  The design gives ``t + timeout + 6``. In these rounds the drain is busy in every cycle, so a line whose timer fires
+  early waits behind its neighbours and still leaves in time. Two more rounds therefore take one line every three
+  cycles with timeout 160, started half a turn of 8 apart, and hold every line to the same bounds.
 * Stream flush: a full line behind 43 open lines of its strict stream must leave within ``8 + 2k`` cycles (92 of
   94 measured), and two chains in alternate entries are flushed one by a full line and one by a lookup of its newest
   line.
@@ -154,7 +156,7 @@ run                             cycles  content
                                         write to a line around the cycle its tail leaves followed by reuse of the
                                         freed entry (R3, offsets 2 to 14 cycles, three variants), entry 0 for the
                                         first line of an idle block
-``+test=capacity``              5,000   80 lines with no credit (ingress must stall, then all drain); capacity
+``+test=capacity``              5,600   80 lines with no credit (ingress must stall, then all drain); capacity
                                         flushes with timeout 2000; credits withheld in mid-stream, then at least
                                         380 lines in the 400 cycles that follow; data credits alone withheld;
                                         the entry sweeps above

@@ -1842,22 +1842,29 @@ module wcb_tb;
   endtask
 
   // Lines that only their timers flush leave between acceptance plus timeout plus
-  // TIMER_MIN and acceptance plus timeout plus TIMEOUT_MARGIN. Each round starts at
-  // another cycle modulo 8, so each entry's deadline takes every value modulo 8.
+  // TIMER_MIN and acceptance plus timeout plus TIMEOUT_MARGIN. The first eight rounds
+  // start at every cycle modulo 8, so each entry's deadline takes every value modulo 8.
+  // Their timers fire one a cycle and keep the drain busy, which hides a timer that fires
+  // early, so the last two rounds take one line every three cycles, half a turn of 8 apart.
   task automatic sweep_timers();
     int first_seq, early, late;
     early = 1000;
     late = -1000;
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 10; round++) begin
       bit [39:0] base = {8'h65, 24'($urandom), 8'(round)};
-      int        timeout = 56 + round;
+      bit        spaced = (round >= 8);
+      int        timeout = spaced ? 160 : 56 + round;
+      int        phase = spaced ? 4 * (round - 8) : round;
       send_config(-1, timeout, 16'h0000);
       wait_idle("configuration");
-      while ((cycle + timeout) % 8 != round)
+      while ((cycle + timeout) % 8 != phase)
         tick();
       first_seq = writes.size();
-      for (int i = 0; i < 44; i++)
+      for (int i = 0; i < 44; i++) begin
         send(base + i, bytes_mask(8 * (i % 8), 8 + 8 * (round % 3)), 4'(i % 16));
+        if (spaced)
+          tick(3);
+      end
       wait_idle("timer sweep");
       for (int i = 0; i < 44; i++) begin
         write_t w = writes[first_seq + i];
@@ -1868,6 +1875,9 @@ module wcb_tb;
           late = offset;
         if (w.sent >= 0 && sent_lines[w.sent].tag != 6'(i))
           fail($sformatf("timer sweep: line %0d of an idle block took entry %0d", i, sent_lines[w.sent].tag));
+        if (spaced && i > 0 && w.cycle - writes[first_seq + i - 1].cycle != 3)
+          fail($sformatf("timer sweep: line %0d offered three cycles after line %0d was taken %0d cycles after it",
+                         i, i - 1, w.cycle - writes[first_seq + i - 1].cycle));
         if (offset < TIMER_MIN || offset > TIMEOUT_MARGIN)
           fail($sformatf("timer: line %0d (entry %0d) accepted at edge %0d with timeout %0d left at edge %0d, %0d cycles after the timeout, expected %0d to %0d",
                          i, sent_lines[w.sent].tag, w.cycle, timeout, w.leave, offset, TIMER_MIN, TIMEOUT_MARGIN));
