@@ -8,6 +8,7 @@ JOBS ?= 8
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/views.mk
 
 .PHONY: all model bench early ci signoff views clean
 
@@ -44,8 +45,13 @@ signoff:
 	status=0; \
 	$(MAKE) -k check_floorplan CHECK_STAGE=11_finish || status=1; \
 	$(MAKE) -k checks SCAN_NETLIST=$(LAYOUT_DIR)/wcb.v XCHECK_NETLIST=$(LAYOUT_DIR)/wcb.v || status=1; \
+	$(MAKE) -k views || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# Abstract, timing models and parasitics per corner, netlist and chain order (doc/handoff.rst).
+views: check_views
 
 clean:
 	rm -rf build/*
