@@ -256,6 +256,23 @@ first estimate is 9,800 um2, of which the nine macros take 2,107 um2 (8.36 x 28 
 9,800 / 0.52 = 18,850 um2, so 116 um wide and 163 um tall. It is recomputed from the first synthesis and fixed at RTL
 freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 9c6246b, which guards the last array reads that could index past the 52 entries. The
+outline is fixed from there on, sized from that netlist at 52% utilization and 1.4:1 in whole sites and rows, and
+written into the flow settings rather than recomputed:
+
+========== ============ ============ ============
+outline    width (um)   height (um)  area (um2)
+========== ============ ============ ============
+core       114.264      159.840      18,264.0
+die        118.584      164.160      19,466.7
+========== ============ ============ ============
+
+The die adds a margin of eight rows (2.16 um) on each side of the core. A later RTL change needs a reason from a report,
+a review finding or a failing test, stated in its commit, and must fit this outline.
+
 ======================== ======= =============================================================================
 region (west to east)    x (um)  contents
 ======================== ======= =============================================================================
@@ -380,8 +397,8 @@ figure                            planned or limit              measured
 ``ENTRIES``                       48 to 64 (64 planned)         52
 placed cells                      about 50,000                  49,412 after detailed placement
 flops and chain length            16 chains within 10 flops     to be measured
-core outline                      116 x 163 um                  to be measured
-utilization at the floorplan      52%                           to be measured
+core outline                      116 x 163 um                  114.264 x 159.840 um, fixed at RTL freeze
+utilization at the floorplan      52%                           52.06%
 drain latency, port to port       cycle 7 (limit 8)             to be measured
 ``core_clk`` skew                 20 ps                         to be measured
 ``core_clk`` insertion            200 ps                        to be measured

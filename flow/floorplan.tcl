@@ -50,10 +50,6 @@ set cell_area [expr {$cell_area + [master_area $scan_en_inverter]}]
 set filled_area [expr {$cell_area + $macro_area}]
 
 # OUTLINE
-# Width and height are whole sites and rows, so the rows fill the core without a remainder.
-set core_area [expr {$filled_area / $core_utilization}]
-set core_width [expr {round(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $core_aspect / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_llx $core_margin

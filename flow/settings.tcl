@@ -36,8 +36,12 @@ foreach mode $modes {
 }
 
 # FLOORPLAN
+# The outline is fixed at RTL freeze. It was sized for the target utilization of the frozen
+# netlist's cells, after scan replacement, and macros, at the target aspect, in whole sites and rows.
 set core_utilization 0.52         ;# cells after scan replacement plus macros, over the core
 set core_aspect 1.4               ;# height over width
+set core_width 114.264            ;# um, 2116 sites
+set core_height 159.840           ;# um, 592 rows
 set core_margin 2.16              ;# die edge to core, eight rows
 set site asap7sc7p5t
 set row_height 0.27
