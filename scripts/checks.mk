@@ -33,7 +33,7 @@ scan_shift_self_test:
 figures:
 	mkdir -p $(CHECKS_DIR)
 	set -o pipefail; python3 scripts/design_figures.py $(FIGURES_DEF) | tee $(CHECKS_DIR)/figures.log; status=$$?; \
-	    LAYOUT_DEF=$(FIGURES_DEF) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/clock_figures.tcl \
+	    CHECKS_DIR=$(CHECKS_DIR) LAYOUT_DEF=$(FIGURES_DEF) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/clock_figures.tcl \
 	    > $(CHECKS_DIR)/clock_figures.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/clock_figures.log || echo "FAIL clock figures: no verdict"; \
 	    exit $$status

@@ -5,6 +5,7 @@ if {![info exists ::env(LAYOUT_DEF)] || ![file exists $::env(LAYOUT_DEF)]} {
     exit 1
 }
 set layout $::env(LAYOUT_DEF)
+set checks_dir [expr {[info exists ::env(CHECKS_DIR)] ? $::env(CHECKS_DIR) : [file dirname $layout]}]
 
 # TARGETS
 # The plan's clock tree section: core_clk skew and insertion at the slow corner, and the tck
@@ -59,8 +60,12 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
+    # The timer takes the extraction only through a SPEF.
+    set spef [file join $checks_dir clock_figures.spef]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
     set source "extracted from the routed wires"
 } else {
     estimate_parasitics -placement
