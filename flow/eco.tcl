@@ -20,8 +20,12 @@ dict for {layer adjustment} $routing_adjustments {
 
 # PARASITICS
 # Extracted from the routed wires with the kit's rules, as sign-off does, before the constraints
-# are read, so that the port delays count from the extracted mean clock arrival.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+# are read, so that the port delays count from the extracted mean clock arrival. The timer takes
+# the extraction through a SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/eco_routed.spef
+read_spef $layout_dir/eco_routed.spef
 set ::clock_tree_built 1
 foreach mode $modes {
     read_sdc -mode $mode $mode_sdc($mode)
@@ -60,6 +64,39 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# TCK LATENCY
+# The tck tree is short, and its registers meet core_clk registers in the chains and at the
+# crossings. Buffers at its root bring its latest arrival to within 25 ps of core_clk's. This is
+# judged on the extracted wires, since the estimates before routing read the core_clk tree some
+# 100 ps slower than it routes.
+proc latest_arrival {clock} {
+    set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    set latest 0.0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} {
+            continue
+        }
+        if {$arrival >= $half} {
+            set arrival [expr {$arrival - $half}]
+        }
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return $latest
+}
+set tck_net [[$block findBTerm tck] getNet]
+set gap [expr {[latest_arrival core_clk] - [latest_arrival tck]}]
+puts $report [format "tck_gap_before_ps %.1f" $gap]
+set delay_cells 0
+while {$gap > $tck_latency_gap && $delay_cells < 12} {
+    insert_buffer -net [$tck_net getName] -buffer_cell $tck_delay_cell \
+        -buffer_name tck_delay_$delay_cells -net_name tck_delay_${delay_cells}_out
+    incr delay_cells
+    set gap [expr {[latest_arrival core_clk] - [latest_arrival tck]}]
+}
+puts $report [format "tck_delay_cells %d tck_gap_ps %.1f" $delay_cells $gap]
+
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 repair_timing -setup -setup_margin $setup_margin
 # The delay cells serve hold repair only. Freed earlier, they were taken as slew buffers on
@@ -95,7 +132,9 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 write_db $layout_dir/10_eco.odb
 write_def $layout_dir/10_eco.def
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/eco_repaired.spef
+read_spef $layout_dir/eco_repaired.spef
 report_slack repaired
 close $report
 puts [exec cat $layout_dir/eco.rpt]

@@ -150,6 +150,10 @@ set clock_wire_layer M5
 set clock_sink_cluster 24
 set clock_sink_diameter 30
 set macro_clock_pins {wclk rclk}
+set tck_delay_cell BUFx4_ASAP7_75t_R
+set clock_delay_cell BUFx4_ASAP7_75t_R
+set clock_delay_step 30.0         ;# ps, that cell's delay ahead of a leaf buffer at SS, estimated
+set tck_latency_gap 25.0          ;# ps, core_clk's latest arrival over tck's
 set setup_margin 10               ;# ps, for the wires still to come
 set hold_margin 10                ;# ps
 # Repairs judge slew and load on estimated or freshly extracted wires. Sign-off's own extraction
