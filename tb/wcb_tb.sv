@@ -217,6 +217,7 @@ module wcb_tb;
   // east fields at the previous edge
   logic [638:0] east_fields_sampled;
   logic [9:0]   response_fields_sampled;
+  bit           fields_sampled = 1'b0;
   bit           response_held = 1'b0;
 
   // configuration as the bench set it
@@ -801,14 +802,15 @@ module wcb_tb;
       logic [9:0]   response_fields;
       east_fields = {eg_req_opcode, eg_req_addr, eg_req_mask, eg_req_stream, eg_req_tag, eg_dat_data, eg_dat_tag};
       response_fields = {rs_rsp_id, rs_rsp_status};
-      if (eg_req_valid !== 1'b1 && eg_dat_valid !== 1'b1 && east_fields !== east_fields_sampled)
+      if (fields_sampled && eg_req_valid !== 1'b1 && eg_dat_valid !== 1'b1 && east_fields !== east_fields_sampled)
         fail($sformatf("east request or data fields changed while eg_req_valid was low (tag %0d, line %010h, stream %0d)",
                        eg_req_tag, eg_req_addr, eg_req_stream));
-      if ((rs_rsp_valid !== 1'b1 || response_held) && response_fields !== response_fields_sampled)
+      if (fields_sampled && (rs_rsp_valid !== 1'b1 || response_held) && response_fields !== response_fields_sampled)
         fail($sformatf("response fields changed to id %0d status %0d while %s", rs_rsp_id, rs_rsp_status,
                        choose(response_held, "a response waited for rs_rsp_ready", "rs_rsp_valid was low")));
       east_fields_sampled = east_fields;
       response_fields_sampled = response_fields;
+      fields_sampled = 1'b1;
       response_held = (rs_rsp_valid === 1'b1) && (rs_rsp_ready !== 1'b1) && rst_n;
     end
 
