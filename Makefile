@@ -4,6 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/wcb.toml
 SIGNOFF ?= signoff
 JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
@@ -46,7 +47,7 @@ signoff:
 	$(MAKE) -k check_floorplan CHECK_STAGE=11_finish || status=1; \
 	$(MAKE) -k checks SCAN_NETLIST=$(LAYOUT_DIR)/wcb.v XCHECK_NETLIST=$(LAYOUT_DIR)/wcb.v || status=1; \
 	$(MAKE) -k views || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
