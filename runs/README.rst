@@ -18,6 +18,8 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 007   GDS, power and ir            flow (eco)     +54.3 ps   0 ps     +15.5 ps   --         0     8,536
 008   GDS, sign-off groups         sign-off       met        0 ps     met        --         0     --
 009   GDS, whole sign-off (part)   sign-off       +54.6 ps   0 ps     +12.3 ps   --         --    --
+010   GDS, whole sign-off          sign-off       +42.6 ps   0 ps     +14.4 ps   --         0     8,612
+011   GDS, whole sign-off          sign-off       +43.8 ps   0 ps     +14.8 ps   --         0     8,619
 ===== ============================ ============== ========== ======== ========== ========== ===== ============
 
 * 001: first clock tree and global route (``001-cts-route-global.rst``).
@@ -29,3 +31,5 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 * 007: power grid and bump feed against the IR limit (``007-power-grid.rst``).
 * 008: delay cells kept out of slew repair, and the own checks on the routed layout (``008-delay-cells-signoff.rst``).
 * 009: a whole sign-off run on the reworked grid, unfinished (``009-whole-signoff-partial.rst``).
+* 010: the first whole sign-off run, on the frozen RTL from a clean checkout (``010-first-whole-signoff.rst``).
+* 011: clock delay balance and tck matching, whole sign-off from a clean checkout (``011-clock-balance-signoff.rst``).
