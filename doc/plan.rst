@@ -371,6 +371,14 @@ registers are held within 10 ps of it, inside the 30 ps that sign-off allows on 
 60 ps at the typical corner. The ``tck`` tree's insertion is matched to ``core_clk``'s within 50 ps, so the
 crossing and lockup paths in shift and capture need little hold repair.
 
+The tree builder leaves the registers behind clock gates about 30 ps later than the ungated ones. The tree stage
+therefore puts a buffer ahead of each ungated leaf whose registers arrive more than 15 ps before the gated registers'
+mean. The ``tck`` tree gets buffers at its root in the ECO stage, judged on the extracted wires, until its latest
+arrival is within 25 ps of ``core_clk``'s. On the routed layout of run 011 the ``core_clk`` skew is 43.4 ps and its
+latest arrival 336.8 ps at SS, both over the targets, which stay open. The trunk from the clock pin to the region
+branches alone takes about 165 ps, and the gated branches spread by up to 35 ps among themselves. Setup closes with
++43.8 ps at SS all the same.
+
 Vt
 ~~
 
@@ -395,18 +403,18 @@ Sizes and margins
 figure                            planned or limit              measured
 ================================= ============================= ===========================
 ``ENTRIES``                       48 to 64 (64 planned)         52
-placed cells                      about 50,000                  49,412 after detailed placement
-flops and chain length            16 chains within 10 flops     to be measured
+placed cells                      about 50,000                  57,770 after routing (run 011)
+flops and chain length            16 chains within 10 flops     16 x 694 (run 011)
 core outline                      116 x 163 um                  114.264 x 159.840 um, fixed at RTL freeze
-utilization at the floorplan      52%                           52.06%
-drain latency, port to port       cycle 7 (limit 8)             to be measured
-``core_clk`` skew                 20 ps                         to be measured
-``core_clk`` insertion            200 ps                        to be measured
-setup WNS after placement         +35 ps                        to be measured
-M6 use over the west column       47% of free tracks            to be measured
-SLVT share                        28% or less                   to be measured
-scan wirelength share             under 5%                      to be measured
-static IR drop per rail           2.4% at workload power        to be measured
-writes and lines per cycle        1.0 each                      to be measured
+utilization at the floorplan      52%                           52.06% (run 011)
+drain latency, port to port       cycle 7 (limit 8)             cycle 7 (bench, every run)
+``core_clk`` skew                 20 ps                         43.4 ps (run 011)
+``core_clk`` insertion            200 ps                        336.8 ps (run 011)
+setup WNS after placement         +35 ps                        +58.2 ps (run 004)
+M6 use over the west column       47% of free tracks            not measured
+SLVT share                        28% or less                   6.8% (run 011)
+scan wirelength share             under 5%                      3.33% (run 011)
+static IR drop per rail           2.4% at workload power        VDD 2.29%, VSS 2.39% (run 011)
+writes and lines per cycle        1.0 each                      1.0000 each (bench)
 ================================= ============================= ===========================
 
