@@ -37,20 +37,20 @@ skew, and the port registers within 41.0 ps. The hand-off views passed their che
 
 The project's own checks on this layout (``make checks``, ``make check_floorplan``, ``make views``):
 
-=================================== ============================================= ========
-check                               figure                                        result
-=================================== ============================================= ========
-floorplan and scan                  12 items: utilization 52.06%, outline 1.399   pass
-scan shift, routed netlist          16 chains of 694 shift 256 bits each          pass
-four-state outputs after reset      RTL and routed netlist, 69 samples            pass
-SLVT share                          6.8% of 57,770 cells, limit 28%               pass
-scan wire share                     3.33% of 403,689 um, limit 5%                 pass
-M7 band                             no shape of ours                              pass
-``core_clk`` skew                   43.4 ps, plan 20 ps                           fail
-``core_clk`` latest arrival         336.8 ps, plan 200 ps                         fail
-``tck`` against ``core_clk``        339.6 against 336.8 ps, plan within 50 ps    pass
-hand-off views                      12 items, 1369 pins in LEF and both models    pass
-=================================== ============================================= ========
+============================== =========================================== ======
+check                          figure                                      result
+============================== =========================================== ======
+floorplan and scan             12 items: utilization 52.06%, outline 1.399 pass
+scan shift, routed netlist     16 chains of 694 shift 256 bits each        pass
+four-state outputs after reset RTL and routed netlist, 69 samples          pass
+SLVT share                     6.8% of 57,770 cells, limit 28%             pass
+scan wire share                3.33% of 403,689 um, limit 5%               pass
+M7 band                        no shape of ours                            pass
+``core_clk`` skew              43.4 ps, plan 20 ps                         fail
+``core_clk`` latest arrival    336.8 ps, plan 200 ps                       fail
+``tck`` against ``core_clk``   339.6 against 336.8 ps, plan within 50 ps   pass
+hand-off views                 12 items, 1369 pins in LEF and both models  pass
+============================== =========================================== ======
 
 Clock skew
 ----------
