@@ -69,7 +69,7 @@ Plan review
      - The abstract blocked the spine's M7 band, and the band cuts the power vias under it.
      - medium
      - M7 obstructed except the band, no metal of ours in the band, band off the macros, sideways feed in the IR budget.
-     - floorplan check (M7 band free of our metal); run 007 read the band's sideways feed at about 0.9%, not 0.3%, inside a total of 2.30%
+     - floorplan check (M7 band free of our metal); hand-off views check (the abstract leaves M7 open in the band alone, run 011); run 007 read the band's sideways feed at about 0.9%, not 0.3%, and run 011 read VSS at 2.39% against 2.4%; a VSS strap east of the band, tried in run 012, is not yet in the flow
    * - R10
      - 41 south pins were planned on horizontal layers, which have no track crossing the south edge.
      - low
