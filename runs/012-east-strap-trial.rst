@@ -8,12 +8,15 @@ east edge, which joins the M8 straps to the band's M6 straps from the east. A VD
 A trial layout built with the strap from the run 011 floorplan gave, with ``signoff run --only ir,drc,grid,routing``:
 VSS 1.83% and VDD 2.23% at 74.4 mW, grid 7 of 7, routing 5 of 5 and drc 3 of 3.
 
-The whole run (``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 568fd84) then failed on electrical:
+The whole run (``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 568fd84, 92 min) then gave
+``SIGNOFF FAIL wcb (not signed off): 26 passed; failed: electrical``. Its recorded figures were not kept, since the
+strap was taken out.
 
 ::
 
     PASS  placement, size, design, structure, grid, crossings, lvs, parasitics, slack 96/96, corners
     PASS  equiv, routing, macros, power, rtl, bench, coverage, ir, gatesim 24/24, drc, mutants
+    PASS  exceptions 3/3, clocks 32/32, constrained 33/33, sdc 39/39, goals 2/2
     FAIL  electrical   17 of 25 items passed
             fail slew/func/SS: 10 pins over; worst u_egress.read_row[5]$_DFFE_PP_/SE 0.5918 ns (at most 0.32)
             (the same ten pins in every mode at SS and TT)
@@ -26,4 +29,4 @@ scan-enable nets.
 
 Other figures of this layout: IR drop 2.22% on VDD and 1.83% on VSS at 74.3 mW, func setup +58.3 ps at SS
 and hold +15.0 ps at FF, 58,320 placed cells. The own clock figures read 62.7 ps of skew and 337.0 ps of latest arrival,
-with tck 3.4 ps apart. The run's clock audits had not ended when these lines were written, and are not reported here.
+with tck 3.4 ps apart.

@@ -20,7 +20,7 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 009   GDS, whole sign-off (part)   sign-off       +54.6 ps   0 ps     +12.3 ps   --         --    --
 010   GDS, whole sign-off          sign-off       +42.6 ps   0 ps     +14.4 ps   --         0     8,612
 011   GDS, whole sign-off          sign-off       +43.8 ps   0 ps     +14.8 ps   --         0     8,619
-012   GDS, whole sign-off (part)   sign-off       +58.3 ps   0 ps     +15.0 ps   --         0     --
+012   GDS, whole sign-off          sign-off       +58.3 ps   0 ps     +15.0 ps   --         0     --
 ===== ============================ ============== ========== ======== ========== ========== ===== ============
 
 * 001: first clock tree and global route (``001-cts-route-global.rst``).
