@@ -49,6 +49,11 @@ add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_sp
     -pitch $m6_pitch -offset [dict get $m6_strap offset]
 add_pdn_stripe -grid core -layer M7 -width [dict get $m7_strap width] -spacing [dict get $m7_strap spacing] \
     -pitch [dict get $m7_strap pitch] -offset [dict get $m7_strap offset]
+# The strip under the band has M6 straps alone. A VSS strap on M7 between the band and the core's
+# east edge feeds them from that side too. A VDD strap does not fit beside it in the 1 um left.
+add_pdn_stripe -grid core -layer M7 -width [dict get $m7_east_strap width] \
+    -spacing [dict get $m7_east_strap spacing] -pitch [dict get $m7_east_strap pitch] \
+    -offset [dict get $m7_east_strap offset] -number_of_straps 1
 add_pdn_stripe -grid core -layer M8 -width [dict get $m8_strap width] -spacing [dict get $m8_strap spacing] \
     -pitch [dict get $m8_strap pitch] -offset [dict get $m8_strap offset]
 add_pdn_stripe -grid core -layer M9 -width [dict get $m9_strap width] -spacing [dict get $m9_strap spacing] \
