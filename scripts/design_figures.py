@@ -10,6 +10,18 @@ SLVT_LIMIT = 0.28
 SCAN_WIRE_LIMIT = 0.05
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 BUFFER = re.compile(r"^(BUF|HB|INV)")
+SIZE_TARGET = 50000
+# Cells that the layout flow adds, by the name prefix of the step that adds them. The rest
+# keep the names of synthesis.
+FLOW_CELLS = [
+    ("clock tree", re.compile(r"^(clkbuf|clock_|tck_delay)")),
+    ("hold", re.compile(r"^hold\d")),
+    ("setup repair", re.compile(r"^(rebuffer|split|remap|gate_clone|clone)\d")),
+    ("slew and fanout repair", re.compile(r"^(fanout|load_slew|max_cap|max_length|wire)\d")),
+    ("port buffers", re.compile(r"^(input|output)\d")),
+    ("scan", re.compile(r"^(scan_mux|lockup|scan_en_inverter)")),
+    ("test control", re.compile(r"^test_net")),
+]
 
 
 class FigureError(Exception):
@@ -329,6 +341,24 @@ def scan_share(design):
                   f"limit {100 * SCAN_WIRE_LIMIT:.0f}%")
 
 
+def cell_classes(design):
+    counts = {name: 0 for name, _ in FLOW_CELLS}
+    counts["synthesized"] = 0
+    for instance, master in design["masters"].items():
+        if PHYSICAL_ONLY.match(master) or master not in SIZES or master.startswith("fakeregfile"):
+            continue
+        name = plain(instance)
+        for flow_class, pattern in FLOW_CELLS:
+            if pattern.match(name):
+                counts[flow_class] += 1
+                break
+        else:
+            counts["synthesized"] += 1
+    placed = sum(counts.values())
+    parts = ", ".join(f"{name} {count}" for name, count in counts.items())
+    print(f"INFO placed_cells: {placed} ({100.0 * placed / SIZE_TARGET - 100:+.1f}% against about {SIZE_TARGET}): {parts}")
+
+
 def m7_band(design):
     band = design["band"]
     if band is None:
@@ -362,6 +392,7 @@ def main():
         ok = utilization(design, read_core(args.floorplan)[1]) and ok
         ok = scan_share(design) and ok
         ok = m7_band(design) and ok
+        cell_classes(design)
     except FigureError as error:
         print(f"FAIL design_figures: {error}")
         return 1
