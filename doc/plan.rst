@@ -327,8 +327,31 @@ That is about 800 wires. The east column carries about 760, mostly the read data
 first drawing as the budget, which leaves room for scan chains and split nets. A VDD and VSS pair of M6 straps (0.288 um
 wide, 0.096 um apart) takes about 12 tracks. At the stock 5.4 um strap pitch that is 14% of the tracks, and 950 wires
 would fill 51% of the rest. The power grid later widened the M6 straps to 0.416 um at the same 5.4 um pitch, and the
-floorplan script recomputes the share from the LEF: the crossing now takes 47% of the free M6 tracks over a column. The
-global route confirms this with its congestion map over the columns (``runs/congestion_m6.png``).
+power grid script recomputes the share from the LEF: 950 wires would take 47% of the free M6 tracks over the core
+height. The budget stays at 950 wires over a column, on at most half of its free M6 tracks.
+
+``scripts/column_crossing.tcl`` measures the crossing on a routed layout. A column is the box of its macros. The script
+counts the nets whose M6 wire spans the box from west to east, and divides the M6 and M5 wire inside the box by the free
+track length there. Every net but the supplies is counted, clock nets included. The free tracks are the routing grid's
+tracks in the box, less those that the supply straps take with the layer's spacing.
+
+===== ======== ============== =============== ======= =======
+run   column   nets crossing  free M6 tracks  M6 use  M5 use
+===== ======== ============== =============== ======= =======
+011   west     1,036          1,972           57.1%   6.4%
+011   east     1,072          1,972           63.0%   14.1%
+012   west     1,053          1,972           58.4%   6.2%
+012   east     1,110          1,972           64.9%   15.6%
+===== ======== ============== =============== ======= =======
+
+The budget is not met. On the routed layout of run 011 (commit 90b4a9b), 1,036 nets cross the west column on M6 against
+950, and they take 52.5% of its 1,972 free tracks against half. All M6 wire there fills 57.1% of the free track length,
+and over single macros it reaches 85% (``u_mask``) and 81% (``u_data3``). The router still finished with no violation,
+so the crossing fits, with less room to spare than planned. The east column's box includes its empty middle slot, where
+cells stand and M1 to M4 are open to routing. Run 012 has the same M6 straps and reads up to 38 more crossing nets and
+1.9 points more M6 use, so the figures move a little from build to build. ``runs/crossing_m6.png`` shows the M6 wires
+over both columns in run 011. The global route of the placed layout of run 011, which draws the congestion map
+(``runs/congestion_m6.png``), had read a mean M6 usage of 58% on the gcells over the west column's macros.
 
 Routing layers and the M7 band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -411,7 +434,7 @@ drain latency, port to port       cycle 7 (limit 8)             cycle 7 (bench, 
 ``core_clk`` skew                 20 ps                         43.4 ps (run 011)
 ``core_clk`` insertion            200 ps                        336.8 ps (run 011)
 setup WNS after placement         +35 ps                        +58.2 ps (run 004)
-M6 use over the west column       47% of free tracks            not measured
+M6 use over the west column       950 wires, 50% of free tracks 1,036 nets, 57.1% (run 011)
 SLVT share                        28% or less                   6.8% (run 011)
 scan wirelength share             under 5%                      3.33% (run 011)
 static IR drop per rail           2.4% at workload power        VDD 2.29%, VSS 2.39% (run 011)

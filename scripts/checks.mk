@@ -3,7 +3,7 @@ CHECKS_DIR = build/checks
 SCAN_NETLIST ?= $(LAYOUT_DIR)/5_scan_stitch.v
 FIGURES_DEF ?= $(firstword $(wildcard $(LAYOUT_DIR)/wcb.def) $(LAYOUT_DIR)/6_place_detail.def)
 
-.PHONY: checks checks_self_test scan_shift scan_shift_self_test figures figures_self_test
+.PHONY: checks checks_self_test scan_shift scan_shift_self_test figures figures_self_test crossing
 
 # Every check runs even when an earlier one fails.
 checks:
@@ -42,3 +42,11 @@ figures:
 figures_self_test:
 	python3 scripts/design_figures.py tests/cases/figures_bad.def; status=$$?; \
 	    [ $$status -ne 0 ] && [ "$$(python3 scripts/design_figures.py tests/cases/figures_bad.def | grep -c '^FAIL')" -eq 4 ]
+
+# CROSSING OVER THE MACRO COLUMNS
+# M6 and M5 use over each column on the routed layout, against the plan's crossing budget.
+crossing:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; QT_QPA_PLATFORM=offscreen COLUMN_PICTURE=$(abspath $(CHECKS_DIR))/crossing_m6.png \
+	    LAYOUT_DEF=$(LAYOUT_DIR)/wcb.def $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/column_crossing.tcl \
+	    2>&1 | tee $(CHECKS_DIR)/crossing.log | grep -E '^(PASS|FAIL|region|column)'
