@@ -73,3 +73,31 @@ xcheck_self_test:
 	mkdir -p $(XCHECK_DIR)
 	python3 scripts/cell_models.py $(XCHECK_DIR)/cells > $(XCHECK_DIR)/cells.f
 	$(call xcheck_run,self_test,$(RTL_FILES),+skip_reset); [ $$status -ne 0 ] && [[ "$$verdict" == FAIL\ xcheck:\ control* ]]
+
+# BIST ON THE ROUTED NETLIST
+# A clean run, then one with a bit broken in data macro 3 and one in the mask macro, each started
+# and read through the TAP. The self-test expects the fail bit of macro 4 for the fault in macro 3,
+# so the check must fail.
+BIST_DIR = build/checks/bist
+BIST_NETLIST ?= $(LAYOUT_DIR)/wcb.v
+BIST_BENCH = sim/fakeregfile_64x64.sv tests/bist_routed_tb.sv --top bist_routed_tb --threads 4 -nospecify
+
+define bist_run
+$(SIM) -f $(BIST_DIR)/cells.f $(BIST_NETLIST) $(BIST_BENCH) $(2) > $(BIST_DIR)/$(1).log 2>&1; \
+status=$$?; verdict=$$(grep -o -m1 -E '(PASS|FAIL) bist_routed.*' $(BIST_DIR)/$(1).log); \
+echo "$${verdict:-FAIL bist_routed: no verdict in $(BIST_DIR)/$(1).log} ($(1))"
+endef
+
+.PHONY: bist_sim bist_sim_self_test
+bist_sim:
+	mkdir -p $(BIST_DIR)
+	python3 scripts/cell_models.py $(BIST_DIR)/cells > $(BIST_DIR)/cells.f
+	$(call bist_run,clean,); [ $$status -eq 0 ] && [[ "$$verdict" == PASS* ]]
+	$(call bist_run,fault_data3,+macro_fault=u_data3); [ $$status -eq 0 ] && [[ "$$verdict" == PASS* ]]
+	$(call bist_run,fault_mask,+macro_fault=u_mask); [ $$status -eq 0 ] && [[ "$$verdict" == PASS* ]]
+
+bist_sim_self_test:
+	mkdir -p $(BIST_DIR)
+	python3 scripts/cell_models.py $(BIST_DIR)/cells > $(BIST_DIR)/cells.f
+	$(call bist_run,self_test,+macro_fault=u_data3 +expect_fault=u_data4); [ $$status -ne 0 ] && \
+	    [[ "$$verdict" == FAIL\ bist_routed:* ]]
