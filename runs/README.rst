@@ -21,6 +21,7 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 010   GDS, whole sign-off          sign-off       +42.6 ps   0 ps     +14.4 ps   --         0     8,612
 011   GDS, whole sign-off          sign-off       +43.8 ps   0 ps     +14.8 ps   --         0     8,619
 012   GDS, whole sign-off          sign-off       +58.3 ps   0 ps     +15.0 ps   --         0     --
+013   simulations of run 011       --             --         --       --         --         --    --
 ===== ============================ ============== ========== ======== ========== ========== ===== ============
 
 * 001: first clock tree and global route (``001-cts-route-global.rst``).
@@ -35,3 +36,5 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 * 010: the first whole sign-off run, on the frozen RTL from a clean checkout (``010-first-whole-signoff.rst``).
 * 011: clock delay balance and tck matching, whole sign-off from a clean checkout (``011-clock-balance-signoff.rst``).
 * 012: an east VSS strap for the M7 band, failed on scan-enable slew and taken out (``012-east-strap-trial.rst``).
+* 013: BIST through the TAP, scan shift and four-state check on the routed netlist of run 011
+  (``013-production-test-sims.rst``).
