@@ -9,17 +9,23 @@ from the layout flow itself (``make gds``).
 Views
 -----
 
-=============== ====================================================================================================
-file            contents
-=============== ====================================================================================================
-``wcb.lef``     abstract: outline, signal and supply pins with their shapes, obstructions
-``wcb_ss.lib``  timing model at SS (0.63 V, 100 C), functional mode
-``wcb_ff.lib``  timing model at FF (0.77 V, 0 C), functional mode
-``wcb_ss.spef`` parasitics of every signal net, extracted from the routed wires, as timed for ``wcb_ss.lib``
-``wcb_ff.spef`` the same, as timed for ``wcb_ff.lib``
-``wcb.v``       final netlist, written before the fill, so it holds no filler cells
-``chains.txt``  the 16 scan chains, each from its ``scan_in`` to its ``scan_out``, lockup latches included
-=============== ====================================================================================================
+======================= ============================================================================================
+file                    contents
+======================= ============================================================================================
+``wcb.lef``             abstract: outline, signal and supply pins with their shapes, obstructions
+``wcb_ss.lib``          timing model at SS (0.63 V, 100 C), functional mode
+``wcb_ff.lib``          timing model at FF (0.77 V, 0 C), functional mode
+``wcb_shift_ss.lib``    timing model at SS, scan shift mode
+``wcb_shift_ff.lib``    timing model at FF, scan shift mode
+``wcb_ss.spef``         parasitics of every signal net, extracted from the routed wires, as timed for ``wcb_ss.lib``
+``wcb_ff.spef``         the same, as timed for ``wcb_ff.lib``
+``wcb_func.sdc``        constraints of the ``func`` mode, as the timer resolves them on the final layout
+``wcb_bist.sdc``        the same for ``bist``
+``wcb_shift.sdc``       the same for ``shift``
+``wcb_capture.sdc``     the same for ``capture``
+``wcb.v``               final netlist, written before the fill, so it holds no filler cells
+``chains.txt``          the 16 scan chains, each from its ``scan_in`` to its ``scan_out``, lockup latches included
+======================= ============================================================================================
 
 The netlist and the chain order are copies of the files that the layout flow writes. Every view is made again when the
 final database changes, or when the content of a script or constraint file that it reads changes.
@@ -48,16 +54,16 @@ because a copy of it in the abstract would close the band to the die's router to
 Timing models
 -------------
 
-Each corner is written in an OpenROAD session of its own. With both corners loaded in one session, the fast model would
-take the slow corner's clock-to-output and hide hold misses at the die. A session reads the corner's cell libraries and
-the macro's typical view, extracts the routed database with the platform's rules, writes the SPEF and reads it back. It
-then reads the functional constraints, propagates the clocks and writes the model of the whole block as one cell.
+Each model is written in an OpenROAD session of its own, with one corner loaded. With both corners loaded in one session,
+the fast model would take the slow corner's clock-to-output and hide hold misses at the die. A functional session reads
+the corner's cell libraries and the macro's typical view, extracts the routed database with the platform's rules, writes
+the SPEF and reads it back. It then reads the functional constraints, propagates the clocks and writes the model of the
+whole block as one cell. A shift session reads the SPEF of its corner and the shift constraints instead.
 
-The constraints are those of the ``func`` mode (``scan_en`` and ``scan_mode`` held at 0, port delays counted from the
-mean clock arrival at the registers, 5% derates and 10% on the macros), less the ``set_driving_cell`` line. Some model
-writers count a driving cell into every arc, and the die times its own drivers. ``make`` writes this copy into
-``build/layout/views_sdc/`` by filtering the committed constraints. The ``bist`` mode has the same timing as ``func``.
-The scan modes have no model.
+The constraints are those of the mode, less the ``set_driving_cell`` line. Some model writers count a driving cell into
+every arc, and the die times its own drivers. ``make`` writes these copies into ``build/layout/views_sdc/`` by filtering
+the committed constraints. Port delays count from the mean clock arrival at the registers, with 5% derates and 10% on
+the macros.
 
 ====== ============= =============================================================== ====================
 corner conditions    cell libraries                                                  extraction
@@ -68,7 +74,7 @@ ff     0.77 V, 0 C   RVT, LVT and SLVT at FF, ``fakeregfile_64x64`` typical     
 
 The kit has no separate minimum and maximum RC rules, so both SPEF files give every net the same total capacitance.
 
-Each model holds these arcs, at both corners:
+In the functional models ``scan_en`` and ``scan_mode`` are held at 0. Each holds these arcs, at both corners:
 
 =================================================================== ==================================================
 pins                                                                arcs
@@ -87,10 +93,42 @@ Each clock-to-output arc comes twice, and the group marked with ``sdf_cond : "1'
 that takes the larger delay for setup and the smaller for hold reads both.
 
 The checks on twelve ``scan_in`` pins come from the scan flops at the head of their chains, whose checks the timer keeps
-with the scan enable held low. They do not apply in functional use. The other four chains (``scan_in[10]``, ``[11]``,
-``[12]`` and ``[14]``) start at a flop with a reset, behind a scan multiplexer that ``scan_en`` holds. The model leaves
-out exceptions that name ``-to`` or ``-through``. In the functional constraints these are only the ``tck`` and
-``core_clk`` crossings, which stay inside the block.
+with the scan enable held low. They do not apply in functional use. The other four chains (``scan_in[10]`` to
+``scan_in[13]``) start at a flop with a reset, behind a scan multiplexer that ``scan_en`` holds. The model leaves out
+exceptions that name ``-to`` or ``-through``. In the functional constraints these are only the ``tck`` and ``core_clk``
+crossings, which stay inside the block.
+
+The shift models let the die time its scan and TAP routing through the block. In ``shift`` both clocks run at 10 ns in
+phase, ``scan_mode`` is held at 1 and ``scan_en`` is left free, so its own paths are timed. Beside the functional arcs
+at the shift period, they hold:
+
+=================================================================== ==================================================
+pins                                                                arcs
+=================================================================== ==================================================
+16 ``scan_in``                                                      setup and hold against core_clk
+``scan_en``                                                         setup and hold against core_clk, and against both
+                                                                    edges of tck
+15 ``scan_out``                                                     clock to output from the rising edge of core_clk
+``scan_out[11]``, ``tdo``                                           clock to output from the falling edge of tck
+``scan_mode``                                                       none, as it is held
+=================================================================== ==================================================
+
+The ``bist`` constraints hold the same commands as the ``func`` constraints, so the functional models serve ``bist``. The
+``capture`` mode has no model either, because its port paths are the functional ones and a model's checks and delays
+count from the clock edges, not from the period. A capture model written at SS on the layout of run 011 for comparison
+had the arcs of the functional model, all within 0.2 ps but for one table entry of ``eg_dat_data[202]`` and
+``eg_dat_data[236]`` (15 ps) and for ``rst_n``. In capture ``scan_mode`` takes ``rst_n`` past the reset synchronizer to
+every core register, and the tester releases it with the clocks stopped, so that arc is not used.
+
+Constraints
+-----------
+
+Each mode's constraints are read from the committed files in an OpenROAD session of their own, on the final database
+with the tree built and with the SPEF of both corners, each corner in a scene of its own. The timer then writes them
+back. Every port delay names the register clock pin that it counts from (``-reference_pin``), the one nearest the mean
+clock arrival at both corners, and the files source nothing. They hold the clocks, case analysis, exceptions, derates,
+loads and the driving cell of their mode. Times are in ps and loads in fF, the units of the kit's libraries, and the
+files set no units.
 
 Checks
 ------
@@ -99,12 +137,26 @@ Checks
 
 * The abstract reads as a block, and its signal pins equal the ports of ``wcb.v`` in name and direction.
 * The abstract leaves M7 open in the band alone and closes M1 to M9 everywhere else.
-* Both models read, their pins equal the ports of ``wcb.v`` in name and direction, and every output has a clock arc.
+* All four models read, their pins equal the ports of ``wcb.v`` in name and direction, and every output has a clock arc.
+* Each shift model has setup and hold arcs against core_clk on every ``scan_in`` and on each scan control that the
+  shift constraints leave free, a clock-to-output arc on every ``scan_out``, and one from tck on ``tdo``.
 * Each SPEF reads against ``wcb.v`` and annotates every driver that has a load.
+* Each mode's constraints source nothing and give every port delay a reference pin.
+* Read on ``wcb.v`` with all four modes, the constraints give no warning (a name that matches nothing is one), and
+  leave no port without a delay unless a ``set_max_delay`` bounds all its paths (``rst_n``), no register clock pin
+  without a clock, no loop and no generated clock cut from its master. No endpoint may be unconstrained in every mode.
 * The chain order names 16 chains between existing ports, through existing instances.
 
+The constraint checks are those of ``flow/check_constraints.tcl``, which the layout flow also runs on every mode after
+global placement. There the chains are not stitched yet, so scan input pins and scan outputs without a driver are
+counted and let through.
+
 ``make check_views_self_test`` takes ``tdo`` out of a copy of the abstract, and the check must then fail on the
-abstract's pins alone.
+abstract's pins alone. ``make check_views_sdc_self_test`` puts ``tests/cases/wcb_func_free_output.sdc``, which drops the
+output delay of ``eg_active``, in place of ``wcb_func.sdc``, and the check must then fail on that file's own check and on
+the missing delay alone. ``make constraints_self_test`` runs the flow's check on the globally placed database with the
+committed constraints, which must pass, and with ``tests/cases/wcb_func_unknown_port.sdc`` and the same dropped delay,
+which must fail on the unknown port and on ``eg_active``.
 
 Test access port
 ----------------

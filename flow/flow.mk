@@ -43,7 +43,7 @@ $(LAYOUT_DIR)/3_scan_replace.odb: $(LAYOUT_DIR)/2_pdn.odb $(call layout_stamp,fl
 	$(call layout_stage,scan_replace)
 
 $(LAYOUT_DIR)/4_place_global.odb: $(LAYOUT_DIR)/3_scan_replace.odb \
-    $(call layout_stamp,flow/place_global.tcl flow/settings.tcl $(LAYOUT_SDC))
+    $(call layout_stamp,flow/place_global.tcl flow/check_constraints.tcl flow/settings.tcl $(LAYOUT_SDC))
 	$(call layout_stage,place_global)
 
 $(LAYOUT_DIR)/5_scan_stitch.odb: $(LAYOUT_DIR)/4_place_global.odb $(call layout_stamp,flow/scan_stitch.tcl flow/settings.tcl)

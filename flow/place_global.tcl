@@ -1,11 +1,12 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] check_constraints.tcl]
 
 foreach lib $slow_libs {
     read_liberty $lib
 }
 read_db $layout_dir/3_scan_replace.odb
 foreach mode $modes {
-    read_sdc -mode $mode $mode_sdc($mode)
+    read_constraints $mode $mode_sdc($mode)
     define_scene ${mode}_ss -mode $mode -liberty $slow_libs
 }
 set_mode [lindex $modes 0]
@@ -21,6 +22,10 @@ detailed_placement
 
 # An overlap, a cell off its row or in a macro's halo stops the flow here.
 check_placement -report_file_name $layout_dir/place_global_placement.rpt
+
+# A gap in the constraints of any mode stops the flow here too. The chains are stitched in the
+# next stage, so scan inputs without a driver are let through.
+check_constraints $modes unstitched
 
 estimate_parasitics -placement
 foreach mode $modes {

@@ -53,26 +53,55 @@ if {$view eq "abstract"} {
     exit
 }
 
+# HAND-OFF CONSTRAINTS
+# A mode's constraints are read once the tree is built and written back from the timer, so the
+# port delays carry their values and the register that they count from, and nothing is sourced.
+# Both corners are loaded, each in a scene of its own, so that one register is chosen that lies
+# near the mean clock arrival at both.
+if {[string match sdc_* $view]} {
+    set mode [string range $view 4 end]
+    foreach lib [concat $slow_libs $fast_libs] {
+        read_liberty $lib
+    }
+    read_db $layout_dir/11_finish.odb
+    foreach corner $corners {
+        read_spef -name $corner $views_dir/${design}_$corner.spef
+    }
+    set_mode $mode
+    define_scene ss -mode $mode -liberty $slow_libs -spef ss
+    define_scene ff -mode $mode -liberty $fast_libs -spef ff
+    set ::clock_tree_built 1
+    read_sdc -mode $mode $::env(VIEW_SDC)
+    set_propagated_clock [all_clocks]
+    write_sdc -mode $mode -no_timestamp $views_dir/${design}_$mode.sdc
+    exit
+}
+
 # LIBRARIES OF THE CORNER
 # One corner a session: with both loaded, the fast model would take the slow clock-to-output.
-foreach lib [dict get [list ss $slow_libs ff $fast_libs] $view] {
+# The functional model of a corner is named after the corner alone, the shift model after both.
+set corner [lindex [split $view _] end]
+foreach lib [dict get [list ss $slow_libs ff $fast_libs] $corner] {
     read_liberty $lib
 }
 read_db $layout_dir/11_finish.odb
 
 # PARASITICS
 # The kit's rules hold one model, which serves both corners. The technology LEF gives M8 and M9
-# no resistance, so they take the values of the rules rather than a guess from their width.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-define_process_corner -ext_model_index 0 $view
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/${design}_$view.spef
-read_spef $views_dir/${design}_$view.spef
+# no resistance, so they take the values of the rules rather than a guess from their width. The
+# shift model reads the parasitics that the functional session of its corner wrote.
+if {$view eq $corner} {
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $views_dir/${design}_$corner.spef
+}
+read_spef $views_dir/${design}_$corner.spef
 
 # CONSTRAINTS
-# Functional mode, from a copy of its constraints without the input driving cell. Some model
-# writers count that cell's delay into every arc, and the die puts its own driver in front.
+# The mode's constraints come from a copy without the input driving cell. Some model writers
+# count that cell's delay into every arc, and the die puts its own driver in front.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]

@@ -1,4 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow check_constraints.tcl]
 
 set views_dir $layout_dir/views
 if {[info exists ::env(VIEWS_DIR)]} {
@@ -160,15 +161,21 @@ if {$master eq "NULL"} {
 }
 
 # TIMING MODELS
+# The functional model of each corner is named after the corner, the scan shift model after
+# both. Every output must have an arc from a clock.
+set models {}
 foreach corner $corners {
-    set library ${design}_$corner
+    lappend models ${design}_$corner ${design}_shift_$corner
+}
+foreach library $models {
+    set name [string range $library [string length ${design}_] end]
     if {[catch {read_liberty $views_dir/$library.lib} message]} {
-        check lib_read_$corner 0 "$library.lib does not read: $message"
+        check lib_read_$name 0 "$library.lib does not read: $message"
         continue
     }
     set cell [get_lib_cells -quiet $library/$design]
     if {![llength $cell]} {
-        check lib_read_$corner 0 "no cell $design in $library"
+        check lib_read_$name 0 "no cell $design in $library"
         continue
     }
     set buses {}
@@ -187,23 +194,72 @@ foreach corner $corners {
         }
     }
 
-    # Every output must have an arc from a clock.
+    # Clocks of the checks and arcs, by pin and role.
     set arc_sets [lindex [get_timing_edges -of_objects $cell] 0]
-    set clocked {}
+    set arcs {}
     foreach arc_set $arc_sets {
-        if {[$arc_set role] eq "Reg Clk to Q"} {
-            dict set clocked [get_name [$arc_set to]] 1
+        set from [$arc_set from]
+        set to [$arc_set to]
+        if {$from in {NULL {}} || $to in {NULL {}}} {
+            continue
         }
+        dict lappend arcs [list [get_name $to] [$arc_set role]] [get_name $from]
     }
     set unclocked {}
     dict for {pin direction} $pins {
-        if {$direction eq "output" && ![dict exists $clocked $pin]} {
+        if {$direction eq "output" && ![dict exists $arcs [list $pin "Reg Clk to Q"]]} {
             lappend unclocked $pin
         }
     }
-    check lib_read_$corner [expr {![llength $unclocked]}] \
+    check lib_read_$name [expr {![llength $unclocked]}] \
         "[llength $arc_sets] arc sets, outputs without a clock arc: [lrange $unclocked 0 4]"
-    compare_pins lib_pins_$corner $pins $ports
+    compare_pins lib_pins_$name $pins $ports
+
+    # A shift model must time the scan and TAP ports against their clocks: scan inputs and the
+    # scan controls on core_clk, tdo on tck, and each scan output on the clock of the last flop
+    # of its chain. A control that the shift constraints hold by case analysis has no arc.
+    if {[string match shift_* $name]} {
+        set held {}
+        set shift_sdc $views_dir/${design}_shift.sdc
+        if {[file exists $shift_sdc]} {
+            set channel [open $shift_sdc]
+            set text [read $channel]
+            close $channel
+            set held [regexp -all -inline -line {^set_case_analysis [01] \[get_ports \{?(scan_\w+)\}?\]} $text]
+            set held [lmap {line port} $held {set port}]
+        }
+        set wanted {}
+        foreach pin [dict keys $pins] {
+            if {[regexp {^scan_in\[} $pin] || ($pin in {scan_en scan_mode} && $pin ni $held)} {
+                lappend wanted $pin setup core_clk $pin hold core_clk
+            } elseif {[regexp {^scan_out\[} $pin]} {
+                lappend wanted $pin "Reg Clk to Q" {core_clk tck}
+            } elseif {$pin eq "tdo"} {
+                lappend wanted $pin "Reg Clk to Q" tck
+            }
+        }
+        set missing {}
+        set on_tck {}
+        foreach {pin role clocks} $wanted {
+            set found [expr {[dict exists $arcs [list $pin $role]] ? [dict get $arcs [list $pin $role]] : {}}]
+            set matched {}
+            foreach clock $clocks {
+                if {$clock in $found} {
+                    lappend matched $clock
+                }
+            }
+            if {![llength $matched]} {
+                lappend missing "$pin $role"
+            } elseif {[regexp {^scan_} $pin] && "tck" in $matched} {
+                lappend on_tck $pin
+            }
+        }
+        set scan_pins [llength [lsearch -all -regexp [dict keys $pins] {^scan_}]]
+        check lib_scan_$name [expr {[llength $wanted] && ![llength $missing]}] \
+            "[expr {[llength $wanted] / 3}] arcs wanted on $scan_pins scan pins and tdo, held in shift:\
+            [expr {[llength $held] ? $held : {none}}], scan pins on tck: [expr {[llength $on_tck] ? $on_tck : {none}}],\
+            missing: [lrange $missing 0 4]"
+    }
 }
 
 # PARASITICS
@@ -237,6 +293,35 @@ foreach corner $corners {
     }
     check spef_$corner [expr {$unannotated == $unloaded && ![llength $wired]}] \
         "$unannotated unannotated drivers, $unloaded of them without a load, others: [lrange $wired 0 4]"
+}
+
+# CONSTRAINTS OF THE MODES
+# Each mode's written constraints must stand alone, with nothing sourced and every port delay
+# counted from a register of the tree. They are then read on the netlist and checked as the flow
+# checks its own.
+set ::constraint_report check
+set read_modes {}
+foreach mode $modes {
+    set file $views_dir/${design}_$mode.sdc
+    if {![file exists $file]} {
+        check sdc_file/$mode 0 "no file $file"
+        continue
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set sources [regexp -all -line {^\s*source\s} $text]
+    set delays [regexp -all -line {^set_(?:input|output)_delay\s} $text]
+    set referenced [regexp -all -line {^set_(?:input|output)_delay\s.*\s-reference_pin\s} $text]
+    check sdc_file/$mode [expr {!$sources && $delays && $referenced == $delays}] \
+        "$delays port delays, $referenced of them with a reference pin, $sources source commands"
+    set_mode $mode
+    define_scene ${mode}_ss -mode $mode -liberty $slow_libs
+    read_constraints $mode $file
+    lappend read_modes $mode
+}
+if {[llength $read_modes]} {
+    check_constraints $read_modes
 }
 
 # CHAIN ORDER
