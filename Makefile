@@ -28,12 +28,14 @@ early: $(LAYOUT_DIR)/5_scan_stitch.odb
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(LAYOUT_DIR)/5_scan_stitch.def
 
 # CONTINUOUS INTEGRATION
-# The flow runs through global placement and chain stitching. Equivalence is proved on the
+# The flow runs through global placement, which stops on a constraint gap, and chain stitching.
+# The constraint check must also fail on the bad files of tests/cases. Equivalence is proved on the
 # stitched netlist, with the scan enable held low and the scan outputs left out.
 ci:
 	python3 model/wcb_model.py --check
 	$(MAKE) bench
 	$(MAKE) scan_stitch
+	$(MAKE) constraints_self_test
 	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/5_scan_stitch.v
 	$(MAKE) early
 	$(MAKE) check_floorplan CHECK_STAGE=5_scan_stitch
