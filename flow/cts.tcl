@@ -355,6 +355,8 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -report_file_name $layout_dir/cts_placement.rpt
 
+source $flow_dir/test_nets.tcl
+build_test_nets cts -legalize -estimate -placement
 write_db $layout_dir/7_cts.odb
 write_def $layout_dir/7_cts.def
 

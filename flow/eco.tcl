@@ -103,6 +103,8 @@ repair_timing -setup -setup_margin $setup_margin
 # nets of forty loads, which then broke the slew limit once extracted.
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+source $flow_dir/test_nets.tcl
+build_test_nets eco
 set locked {}
 set added 0
 set resized 0
@@ -136,6 +138,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/eco_repaired.spef
 read_spef $layout_dir/eco_repaired.spef
 report_slack repaired
+check_test_nets eco
 close $report
 puts [exec cat $layout_dir/eco.rpt]
 

@@ -50,7 +50,7 @@ $(LAYOUT_DIR)/5_scan_stitch.odb: $(LAYOUT_DIR)/4_place_global.odb $(call layout_
 	$(call layout_stage,scan_stitch)
 
 $(LAYOUT_DIR)/6_place_detail.odb: $(LAYOUT_DIR)/5_scan_stitch.odb \
-    $(call layout_stamp,flow/place_detail.tcl flow/settings.tcl $(LAYOUT_SDC))
+    $(call layout_stamp,flow/place_detail.tcl flow/test_nets.tcl flow/settings.tcl $(LAYOUT_SDC))
 	$(call layout_stage,place_detail)
 
 cts: $(LAYOUT_DIR)/7_cts.odb
@@ -61,18 +61,18 @@ finish: $(LAYOUT_DIR)/11_finish.odb
 gds: $(LAYOUT_DIR)/wcb.gds
 layout: gds
 
-$(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/6_place_detail.odb $(call layout_stamp,flow/cts.tcl flow/settings.tcl $(LAYOUT_SDC))
+$(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/6_place_detail.odb $(call layout_stamp,flow/cts.tcl flow/test_nets.tcl flow/settings.tcl $(LAYOUT_SDC))
 	$(call layout_stage,cts)
 
 $(LAYOUT_DIR)/8_route_global.odb: $(LAYOUT_DIR)/7_cts.odb \
-    $(call layout_stamp,flow/route_global.tcl flow/settings.tcl $(LAYOUT_SDC))
+    $(call layout_stamp,flow/route_global.tcl flow/test_nets.tcl flow/settings.tcl $(LAYOUT_SDC))
 	$(call layout_stage,route_global)
 
 $(LAYOUT_DIR)/9_route_detail.odb: $(LAYOUT_DIR)/8_route_global.odb \
     $(call layout_stamp,flow/route_detail.tcl flow/settings.tcl)
 	$(call layout_stage,route_detail)
 
-$(LAYOUT_DIR)/10_eco.odb: $(LAYOUT_DIR)/9_route_detail.odb $(call layout_stamp,flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC))
+$(LAYOUT_DIR)/10_eco.odb: $(LAYOUT_DIR)/9_route_detail.odb $(call layout_stamp,flow/eco.tcl flow/test_nets.tcl flow/settings.tcl $(LAYOUT_SDC))
 	$(call layout_stage,eco)
 
 # The final DEF and netlist are named after the design, for sign-off and the hand-off views.
@@ -100,3 +100,10 @@ check_floorplan: $(LAYOUT_DIR)/$(CHECK_STAGE).odb
 	PLACED_DEF=$(LAYOUT_DIR)/$(CHECK_STAGE).def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	    > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|[0-9]+ passed)' $(LAYOUT_DIR)/check_floorplan.log; exit $$status
+
+# The test-control check must refuse a net that hangs forty scan-enable pins on one small buffer.
+.PHONY: test_nets_self_test
+test_nets_self_test: $(LAYOUT_DIR)/6_place_detail.odb
+	$(PNR) tests/cases/test_nets_overloaded.tcl > $(LAYOUT_DIR)/test_nets_self_test.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(LAYOUT_DIR)/test_nets_self_test.log; \
+	    [ $$status -eq 0 ] && grep -q '^PASS the check refused it' $(LAYOUT_DIR)/test_nets_self_test.log

@@ -16,11 +16,14 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # DESIGN REPAIR
-# scan_en is held by case analysis in every mode, so only -case_ports gives it a buffer tree.
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 detailed_placement
+
+# TEST CONTROL NETS
+source $flow_dir/test_nets.tcl
+build_test_nets place_detail -rebuild -legalize -estimate -placement
 
 # TIMING REPAIR
 estimate_parasitics -placement

@@ -58,11 +58,14 @@ repair_timing -setup -setup_margin $setup_margin
 # nets of forty loads, which then broke the slew limit once extracted.
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+source $flow_dir/test_nets.tcl
+build_test_nets route_global -estimate -global_routing
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/route_global_congestion.rpt
 estimate_parasitics -global_routing
 report_slack repaired
+check_test_nets route_global -estimate -global_routing
 check_placement -report_file_name $layout_dir/route_global_placement.rpt
 
 write_db $layout_dir/8_route_global.odb

@@ -129,6 +129,19 @@ set max_fanout 32
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# TEST CONTROL
+# The scan_en and scan_mode trees are built after placement and checked after every later
+# stage by flow/test_nets.tcl. Their slew target keeps a quarter of the kit's 320 ps limit at SS
+# for the extracted wires and for cells that later stages move.
+set test_ports {scan_en scan_mode}
+set test_max_slew 240             ;# ps at SS
+set test_max_fanout 16
+set test_trunk_fanout 8           ;# buffers below one buffer above the leaves
+set test_cluster_span 40.0        ;# um, half-perimeter of the sinks of one leaf buffer
+set test_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set test_inverters {INVx2_ASAP7_75t_R INVx4_ASAP7_75t_R INVx6_ASAP7_75t_R INVx8_ASAP7_75t_R}
+set test_repair_rounds 6
+
 # CORNERS
 # Hold is repaired at the fast corner beside setup at the slow one. The macro has one typical
 # view, which serves both corners. The kit has two releases of one fast file, and the earlier
