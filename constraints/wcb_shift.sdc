@@ -6,9 +6,9 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name tck -period $tck_period [get_ports tck]
 
 # MODE
-# Scan shift: every flop takes its scan input, every clock gate is open, and scan_mode holds
-# the reset synchronizer and BIST start in their tested state.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift: scan_mode holds the reset synchronizer and BIST start in their tested state.
+# scan_en is not held, so that its own paths to the scan flops and clock gates are timed here
+# at the shift period, with its port budget, beside the paths of the chains.
 set_case_analysis 1 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] wcb_common.sdc]

@@ -214,13 +214,15 @@ mode        core_clk     tck               scan_en    scan_mode    tck to core_c
 func        1111 ps      20 ns             0          0            ``set_max_delay -ignore_clock_latency`` 1111 ps,
                                                                    no hold check
 bist        1111 ps      20 ns             0          0            as func
-shift       10 ns        10 ns, in phase   1          1            timed as synchronous paths, setup and hold
+shift       10 ns        10 ns, in phase   free       1            timed as synchronous paths, setup and hold
 capture     10 ns        10 ns, in phase   0          1            timed as synchronous paths, setup and hold
 =========== ============ ================= ========== ============ =================================================
 
 The crossing exception holds only in func and bist, where the clocks are asynchronous. In shift and capture the tester
 pulses both clocks at one period and phase, so the crossing paths are real synchronous paths and their hold is checked
-both ways. Static timing of bist is that of func. It is a mode of its own so that sign-off names the BIST run. All modes
+both ways. In shift, ``scan_en`` is not held: it is a port with its 40% budget, so that its own paths through its
+buffer tree to every scan flop, scan mux and clock gate are timed at 100 MHz beside the chains, which see it as 1 in
+practice. Static timing of bist is that of func. It is a mode of its own so that sign-off names the BIST run. All modes
 use setup uncertainty 35 ps, hold 8 ps, 5% OCV on cells and nets, SS with maximum RC and FF with minimum RC. Figures that
 rest on the typical-only macro view are estimates and carry a 10% cell derate. The block has no divided clock.
 
