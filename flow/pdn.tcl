@@ -49,8 +49,8 @@ add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_sp
     -pitch $m6_pitch -offset [dict get $m6_strap offset]
 add_pdn_stripe -grid core -layer M7 -width [dict get $m7_strap width] -spacing [dict get $m7_strap spacing] \
     -pitch [dict get $m7_strap pitch] -offset [dict get $m7_strap offset]
-# The strip under the band has M6 straps alone. A VSS strap on M7 between the band and the core's
-# east edge feeds them from that side too. A VDD strap does not fit beside it in the 1 um left.
+# The strip under the band has M6 straps alone. A VDD and a VSS strap on M7, in the 1 um between
+# the band and the core's east edge, feed them from that side too.
 add_pdn_stripe -grid core -layer M7 -width [dict get $m7_east_strap width] \
     -spacing [dict get $m7_east_strap spacing] -pitch [dict get $m7_east_strap pitch] \
     -offset [dict get $m7_east_strap offset] -number_of_straps 1

@@ -84,7 +84,7 @@ set rail_width 0.018
 set m5_strap {width 0.216 spacing 0.072 pitch 2.16 offset 0.300}
 set m6_strap {width 0.416 spacing 0.096 pitch 5.4 offset 0.513}  ;# pitch at its densest
 set m7_strap {width 0.544 spacing 0.48 pitch 5.4 offset 1.0}
-set m7_east_strap {width 0.288 spacing 0.192 pitch 2.0 offset 113.38}  ;# VSS at x 115.876 um
+set m7_east_strap {width 0.288 spacing 0.192 pitch 2.0 offset 113.488}  ;# VDD at x 115.648 um, VSS at 116.128 um
 set m8_strap {width 2.0 spacing 1.0 pitch 6.0 offset 2.0}
 set m9_strap {width 2.0 spacing 1.0 pitch 6.0 offset 2.0}
 set bump_pitch 50.0
