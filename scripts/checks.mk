@@ -50,3 +50,12 @@ crossing:
 	set -o pipefail; QT_QPA_PLATFORM=offscreen COLUMN_PICTURE=$(abspath $(CHECKS_DIR))/crossing_m6.png \
 	    LAYOUT_DEF=$(LAYOUT_DIR)/wcb.def $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/column_crossing.tcl \
 	    2>&1 | tee $(CHECKS_DIR)/crossing.log | grep -E '^(PASS|FAIL|region|column)'
+
+# HOLD CELLS AND WORST PATHS
+# Reports for the run records, on the final layout with its own extraction: the hold cells by
+# the class of endpoint they serve, and the five worst setup paths at SS and hold paths at FF.
+.PHONY: hold_cells worst_paths
+hold_cells worst_paths:
+	LAYOUT_DIR=$(LAYOUT_DIR) OPENROAD=$(OPENROAD) THREADS=$(THREADS) $(OPENROAD) -no_init -threads $(THREADS) \
+	    -exit scripts/$@.tcl > $(LAYOUT_DIR)/$@.log 2>&1 || (tail -20 $(LAYOUT_DIR)/$@.log; exit 1)
+	cat $(LAYOUT_DIR)/$@.rpt
