@@ -378,8 +378,15 @@ The limit is 3% per rail at 1.25 times the streaming power. Static drop scales w
 power the limit is 3 / 1.25 = 2.4%, or 15.1 mV at 0.63 V. The band lets no via from M8 reach M6, so the strip under it
 is fed sideways on M6 from its west side only. We first estimated that at 0.3% (1.9 mV). Measured, it is about 0.9%
 (5 to 6 mV), the macros account for about 2%, and the whole grid reads 2.30% on VDD and 2.20% on VSS at 74.0 mW, very
-close to the limit. A band fed from both sides would need the macro columns moved east. The block is one level and takes
-the whole limit. Power comes from the workload run's activity at SS with 1.5 mW per macro.
+close to the limit. One VDD and one VSS strap on M7 in the 1 um between the band and the core's east edge (x 115.648 and
+116.128 um) now feed the strip from the east as well. A trial layout with them read VDD 1.87% and VSS 1.82% at 74.4 mW.
+We keep 0.2 points of margin at sign-off, 2.2% or less on each rail, since an ECO or a new tree can add drop. The block
+is one level and takes the whole limit.
+
+Power comes from the workload run's activity at SS. Sign-off counts each macro at about 6.5 mW: the macro's Liberty
+gives each clock pin 1.345 pJ per edge, 4.84 mW for the two pins at 900 MHz, a placeholder to which sign-off adds the
+specification's 1.5 mW. The nine macros so draw about 59 mW of the 75 mW, against 13.5 mW at the specification's
+figure, and the drop figures are conservative against the specification's macro power. We keep them so.
 
 Clock tree
 ~~~~~~~~~~
@@ -404,11 +411,26 @@ latest arrival 336.8 ps at SS, both over the targets, which stay open. The trunk
 branches alone takes about 165 ps, and the gated branches spread by up to 35 ps among themselves. Setup closes with
 +43.8 ps at SS all the same.
 
+Three designs of the tree's top were then built on the placement of run 012 and routed (run 014 gives the table):
+one root at the pin feeding an H of two arms and four branches; one root per column of regions, each feeding an arm
+at mid-height and two branch buffers, with the trunk nets length-matched on M5 and M6 under a double-width,
+double-spacing rule; and the second with larger leaves. Each had its gates at one depth, moved to the middle of
+their registers, and a balance step on the extracted wires after routing. The best read 50.8 ps of skew and 384.2
+ps of latest arrival routed, against 62.7 ps and 337.0 ps for the kept tree on the same placement, and cost 20 ps of
+setup at SS. None reaches the targets, because of the cell delay per level in RVT at SS: a root or arm buffer with
+its wire takes 40 to 46 ps, a gate 34 to 48 ps and a leaf 35 to 57 ps, and 11,000 clock pins need five to six cell
+stages below the pin's 30 ps of wire, about 200 ps before any other wire. The smallest delay step, a BUFx4 of about
+45 ps, balances leaves to about 22 ps either way. The kept tree stays, and both targets stay open after these three
+attempts.
+
 Vt
 ~~
 
-Flops, clock tree and port buffers are RVT. Synthesis maps to RVT and LVT, and repair after placement may use SLVT on
-critical paths. SLVT is held to 28% of placed cells or less, checked after each repair.
+Flops and port buffers are RVT. Synthesis maps to RVT and LVT, and repair after placement may use SLVT on
+critical paths. SLVT is held to 28% of placed cells or less, checked after each repair. The clock tree was planned in
+RVT, but the tree builder takes SLVT buffers and gates where they are faster (about 1,400 of its 1,700 cells in run
+012). An all-RVT tree added about 45 ps of insertion and cost about 20 ps of setup at SS in run 014's trials, so the
+builder keeps its choice, inside the SLVT share.
 
 Integration notes
 -----------------
