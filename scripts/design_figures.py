@@ -20,7 +20,7 @@ FLOW_CELLS = [
     ("slew and fanout repair", re.compile(r"^(fanout|load_slew|max_cap|max_length|wire)\d")),
     ("port buffers", re.compile(r"^(input|output)\d")),
     ("scan", re.compile(r"^(scan_mux|lockup|scan_en_inverter)")),
-    ("test control", re.compile(r"^test_net")),
+    ("test control", re.compile(r"^test_buffer_\d")),
 ]
 
 
