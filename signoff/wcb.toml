@@ -280,5 +280,5 @@ reason = "in scan the tester drives every core register's clear from the pin thr
 scheme = "other"
 from = ["u_tap.tdo"]
 to = ["scan_out"]
-modes = ["func", "bist", "capture"]
-reason = "the tdo flop ends a scan chain, and its scan output is read only while shifting, when the tester pulses tck and core_clk in phase"
+modes = ["func", "bist", "shift", "capture"]
+reason = "the tdo flop ends a scan chain, and its scan output is read only while shifting, when the tester pulses tck and core_clk in phase; in shift, where scan_en is not held, the path is timed as a synchronous one"
