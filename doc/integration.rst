@@ -7,8 +7,9 @@ the east edge toward the mesh stop, and reads and snoops from the fabric are loo
 pending lines. The block is one flat hard macro in ASAP7 at 900 MHz with nine ``fakeregfile_64x64`` macros inside. Its
 views are listed in doc/handoff.rst, and what is seen at its ports is specified in doc/interface.rst.
 
-Figures come from run 011 (commit 90b4a9b), the signed-off layout, unless another run is named. The head of the project
-adds an east VSS strap to the power grid, so the final layout will differ in its supply and may differ in placement.
+Figures come from run 015 (commit bac8880), the layout of release 1.0, unless another run is named. Run 014 built the
+same layout from commit 97f5668 (the same DEF and netlist), and some figures were measured on it. Pin positions were
+read in run 011, and the floorplan has not changed since.
 
 Outline and pins
 ----------------
@@ -61,7 +62,7 @@ Layers and the M7 band
 Signals are routed on M2 to M7. The supplies use M1 and M2 rails, straps on M5, M6 and M7, and a mesh on M8 and M9. A
 north-south band of M7 from x 77.336 to 115.424 um over the full height (38.088 um, one third of the core width) is
 kept for the die's fabric spine. It lies east of the macro columns and holds no metal of the block, power vias included
-(the project's floorplan check, run 011).
+(the project's floorplan check, run 015).
 
 The abstract (``wcb.lef``, written by ``flow/views.tcl``) obstructs the layers as follows:
 
@@ -73,8 +74,8 @@ M7                west of x 77.336 um and east of x 115.424 um, so the band is o
 M8, M9, implants  the whole block (the supply pins are on the M9 straps)
 ================= ====================================================================================
 
-The east VSS strap of the head lies on M7 between the band and the core's east edge (centred at x 116.020 um in run
-012), inside the eastern obstruction, so the band and the abstract keep their shape.
+A VDD and a VSS strap lie on M7 between the band and the core's east edge (centred at x 115.648 and 116.128 um),
+inside the eastern obstruction, so the band and the abstract keep their shape.
 
 Supply
 ------
@@ -106,13 +107,13 @@ computed with ideal supplies at the feed points, so the drop of the die's bumps,
 ============================================ ========== ========== ========== ==============================
 layout                                       VDD        VSS        power      source
 ============================================ ========== ========== ========== ==============================
-without the east VSS strap, signed off       2.29%      2.39%      75.2 mW    run 011
+without east straps, signed off              2.29%      2.39%      75.2 mW    run 011
 with the east VSS strap, not signed off      2.22%      1.83%      74.3 mW    run 012
-final layout, with the east VSS strap        to enter   to enter   to enter   final run, not yet made
+with the east VDD and VSS straps             1.88%      1.83%      75.0 mW    run 014, the release layout
 ============================================ ========== ========== ========== ==============================
 
-In run 011 the worst points lie under the band in the north-east (VDD 14.4 mV at 113.94, 141.21 um, VSS 15.1 mV at
-113.62, 145.26 um), whose M6 straps were fed from the west only.
+In run 011 the worst points lay under the band in the north-east (VDD 14.4 mV at 113.94, 141.21 um, VSS 15.1 mV at
+113.62, 145.26 um), whose M6 straps were then fed from the west only. The east straps now feed them from both sides.
 
 Sign-off counts each macro at about 6.5 mW, far above the specification's 1.5 mW, so the drop figure is conservative
 against the specification's macro power. The macro's Liberty gives each clock pin a placeholder energy of 1.345 pJ per
@@ -132,21 +133,21 @@ scan the tester pulses both in phase at 100 MHz. The ``core_clk`` root buffer si
 pin (x 60.396 um) and drives one branch per quadrant of the core, and the macros' clock pins are sinks of that tree.
 The ``tck`` tree is a short trunk from its pin (x 58.188 um) whose insertion is matched to that of ``core_clk``.
 
-The timing models of run 011 give this insertion delay for the rising edge at 20 ps of input transition (their tables
+The timing models of run 015 give this insertion delay for the rising edge at 20 ps of input transition (their tables
 run from 0 to about 318 ps):
 
 ========== ======== ================= =================
 clock      corner   shortest (ps)     longest (ps)
 ========== ======== ================= =================
-core_clk   SS       256.1             314.4
-core_clk   FF       162.5             201.0
-tck        SS       271.7             282.8
-tck        FF       144.5             149.8
+core_clk   SS       253.2             303.5
+core_clk   FF       153.6             187.6
+tck        SS       238.2             248.7
+tck        FF       126.7             132.4
 ========== ======== ================= =================
 
-The plan's targets for the ``core_clk`` tree are open. The project's own clock check of run 011 reads 43.4 ps of skew
-against 20 ps and a latest arrival of 336.8 ps against 200 ps at SS. Timing closes all the same, with +43.8 ps of setup
-at SS and +14.8 ps of hold at FF over all four modes (run 011). The die should time the block with the models.
+The plan's targets for the ``core_clk`` tree are open. The project's own clock check of run 015 reads 35.5 ps of skew
+against 20 ps and a latest arrival of 327.9 ps against 200 ps at SS. Timing closes all the same, with +42.8 ps of setup
+at SS and +15.0 ps of hold at FF over all four modes (run 015). The die should time the block with the models.
 
 Port budgets
 ------------
@@ -224,10 +225,11 @@ clocks stopped and holds it high through shift. ``trst_n`` has no bypass and cle
 chain 11, so it must stay high through shift and capture.
 
 The 16 chains are stitched in placement order, chain c over the c-th vertical strip of the core from the west. In the
-chain order of run 011 (``chains.txt``) every chain has 694 scan elements, lockup latches not counted. A lockup latch
+chain order of run 015 (``chains.txt``) every chain has 694 scan elements, lockup latches not counted. A lockup latch
 (``DLLx1_ASAP7_75t_R``, on the launching register's clock) holds the data over that clock's high phase, so the capturing
 side may be up to half a period late. One goes where a chain passes between quadrant branches of the ``core_clk`` tree
-and where chain 11 enters the ``tck`` registers. We matched each latch to its neighbours' places in run 011:
+and where chain 11 enters the ``tck`` registers. We matched each latch to its neighbours' places in run 011, and run
+015 has the same counts per chain:
 
 ============== ========== ========== ===================================================================
 chains         elements   latches    crossings served
@@ -242,9 +244,9 @@ chains         elements   latches    crossings served
 That is 36 latches, 35 between branches and one into the ``tck`` registers. Chain 11 ends with 89 rising-edge ``tck``
 registers and then the falling-edge ``tdo`` register, which drives both ``tdo`` and ``scan_out[11]``. Its bit appears
 after the falling edge, half a cycle ahead of the other chains, so ``scan_out[11]`` must be strobed after the falling
-edge. The shift simulation of the routed netlist (run 011), which strobes 1 ns before the rising edge, shifted 256 bits
+edge. The shift simulation of the routed netlist (run 015), which strobes 1 ns before the rising edge, shifted 256 bits
 through every chain and saw chain 11 deliver after 693 rising edges instead of 694. Each ``scan_out`` is driven by its
-chain's last register and toggles in functional use. The latch counts may change with the final placement.
+chain's last register and toggles in functional use.
 
 BIST through the TAP
 --------------------
@@ -283,8 +285,9 @@ A run goes as follows:
    reads ``11'h003``, and a fault in data macro 3 reads ``11'h021``.
 
 A start during a run is ignored. The specification bounds neither the drain nor the run. The bench allows 32 cycles
-from Update-DR to the stop of the ingress and 6,000 to the end of the run, and in run 011 BIST passed on the RTL and
-both netlists and found the fault injected into ``u_data3``.
+from Update-DR to the stop of the ingress and 6,000 to the end of the run. On the routed netlist of run 015 (``make
+bist_sim``, run record 013 gives the sequence), the ingress stopped for 647 core cycles, a clean run read ``003``, and
+faults planted in ``u_data3`` and ``u_mask`` read ``021`` and ``401``.
 
 Estimates and unchecked items
 -----------------------------
@@ -296,5 +299,5 @@ Estimates and unchecked items
   are estimates. The activity comes from a simulation without cell delays, which leaves glitch power out.
 * Antennas were not checked. The kit has no antenna rules and no diode cell, and sign-off marked the check not
   applicable.
-* The models cover the functional mode only, and no SDC is handed off. Scan timing at the boundary rests on the
-  block's own sign-off of shift and capture (setup +697.5 ps at SS, hold +14.8 ps at FF, run 011).
+* The timing models cover the functional mode and scan shift. Capture and BIST have no model of their own
+  (doc/handoff.rst says why), and their timing at the boundary rests on the block's own sign-off of those modes.

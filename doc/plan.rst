@@ -344,6 +344,8 @@ run   column   nets crossing  free M6 tracks  M6 use  M5 use
 011   east     1,072          1,972           63.0%   14.1%
 012   west     1,053          1,972           58.4%   6.2%
 012   east     1,110          1,972           64.9%   15.6%
+015   west     1,078          1,972           59.3%   7.0%
+015   east     1,106          1,972           65.7%   16.7%
 ===== ======== ============== =============== ======= =======
 
 The budget is not met. On the routed layout of run 011 (commit 90b4a9b), 1,036 nets cross the west column on M6 against
@@ -351,8 +353,9 @@ The budget is not met. On the routed layout of run 011 (commit 90b4a9b), 1,036 n
 and over single macros it reaches 85% (``u_mask``) and 81% (``u_data3``). The router still finished with no violation,
 so the crossing fits, with less room to spare than planned. The east column's box includes its empty middle slot, where
 cells stand and M1 to M4 are open to routing. Run 012 has the same M6 straps and reads up to 38 more crossing nets and
-1.9 points more M6 use, so the figures move a little from build to build. ``runs/crossing_m6.png`` shows the M6 wires
-over both columns in run 011. The global route of the placed layout of run 011, which draws the congestion map
+1.9 points more M6 use, so the figures move a little from build to build. The release layout of run 015, with the
+test-control trees and the east straps, reads 1,078 nets and 54.7% of the free tracks over the west column.
+``runs/crossing_m6.png`` shows the M6 wires over both columns in run 015. The global route of the placed layout of run 011, which draws the congestion map
 (``runs/congestion_m6.png``), had read a mean M6 usage of 58% on the gcells over the west column's macros.
 
 Routing layers and the M7 band
@@ -450,18 +453,26 @@ Sizes and margins
 figure                            planned or limit              measured
 ================================= ============================= ===========================
 ``ENTRIES``                       48 to 64 (64 planned)         52
-placed cells                      about 50,000                  57,770 after routing (run 011)
-flops and chain length            16 chains within 10 flops     16 x 694 (run 011)
+placed cells                      about 50,000                  58,118 after routing (run 015)
+  synthesized                                                   44,590
+  hold                                                          4,441
+  setup repair                                                  3,608
+  clock tree                                                    1,911
+  port buffers                                                  1,357
+  scan muxes and lockup latches                                 1,125
+  test-control trees                                            913
+  slew and fanout repair                                        173
+flops and chain length            16 chains within 10 flops     16 x 694 (run 015)
 core outline                      116 x 163 um                  114.264 x 159.840 um, fixed at RTL freeze
-utilization at the floorplan      52%                           52.06% (run 011)
+utilization at the floorplan      52%                           52.06% (run 015)
 drain latency, port to port       cycle 7 (limit 8)             cycle 7 (bench, every run)
-``core_clk`` skew                 20 ps                         43.4 ps (run 011)
-``core_clk`` insertion            200 ps                        336.8 ps (run 011)
+``core_clk`` skew                 20 ps                         35.5 ps (run 015)
+``core_clk`` insertion            200 ps                        327.9 ps (run 015)
 setup WNS after placement         +35 ps                        +58.2 ps (run 004)
-M6 use over the west column       950 wires, 50% of free tracks 1,036 nets, 57.1% (run 011)
-SLVT share                        28% or less                   6.8% (run 011)
-scan wirelength share             under 5%                      3.33% (run 011)
-static IR drop per rail           2.4% at workload power        VDD 2.29%, VSS 2.39% (run 011)
+M6 use over the west column       950 wires, 50% of free tracks 1,078 nets, 59.3% (run 015)
+SLVT share                        28% or less                   5.8% (run 015)
+scan wirelength share             under 5%                      3.27% (run 015)
+static IR drop per rail           2.4% at workload power        VDD 1.88%, VSS 1.83% (run 015)
 writes and lines per cycle        1.0 each                      1.0000 each (bench)
 ================================= ============================= ===========================
 
