@@ -153,7 +153,7 @@ Port budgets
 ------------
 
 The block is signed off against these delays outside it at SS, counted from the mean clock arrival at its registers (the
-port registers lie within 41.0 ps of that mean, run 011). Minimum delays are 0 ps. In sign-off the inputs are driven by
+port registers lie within 33.9 ps of that mean, run 015). Minimum delays are 0 ps. In sign-off the inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and the outputs load 10 fF, and the models leave the driving cell out. The TAP and scan figures
 are 40% of their clock's period, with shift and capture in parentheses.
 

@@ -22,6 +22,8 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 011   GDS, whole sign-off          sign-off       +43.8 ps   0 ps     +14.8 ps   --         0     8,619
 012   GDS, whole sign-off          sign-off       +58.3 ps   0 ps     +15.0 ps   --         0     --
 013   simulations of run 011       --             --         --       --         --         --    --
+014   GDS, whole sign-off (part)   sign-off       +42.8 ps   0 ps     +15.0 ps   --         0     8,624
+015   GDS, whole sign-off          sign-off       +42.8 ps   0 ps     +15.0 ps   --         0     8,624
 ===== ============================ ============== ========== ======== ========== ========== ===== ============
 
 * 001: first clock tree and global route (``001-cts-route-global.rst``).
@@ -38,3 +40,7 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 * 012: an east VSS strap for the M7 band, failed on scan-enable slew and taken out (``012-east-strap-trial.rst``).
 * 013: BIST through the TAP, scan shift and four-state check on the routed netlist of run 011
   (``013-production-test-sims.rst``).
+* 014: closure by class (test-control trees, east VDD strap, three designs of the clock tree's top, hold cells
+  by class, column crossing, constraint stops); its whole run failed on one crossing entry and was stopped
+  (``014-closure-by-class.rst``).
+* 015: the release 1.0 run from a clean clone (``015-release-signoff.rst``).
