@@ -203,6 +203,10 @@ Scan
   drives a ``scan_out`` port.
 * ``scan_mode`` makes the reset synchronizer pass ``rst_n`` straight through and holds the BIST start low. ``scan_en`` is
   the test enable of every clock gate.
+* Once the clock tree is built, each run of a chain between two lockup latches is put in order again, leaf buffer by
+  leaf buffer, with its first and last flop kept. Chain neighbours on one leaf see almost no skew on their one-wire path,
+  and the steps from one leaf to another, which need hold cells when the capturing leaf is late, fall by half. A step to
+  another leaf is charged as 10 um of extra wire in the ordering, which lengthens the scan wiring by about 40%.
 * Scan-chain nets must stay under 5% of the routed signal wirelength.
 
 Clocks and modes

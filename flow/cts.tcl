@@ -344,6 +344,13 @@ for {set round 1} {$round <= 2} {incr round} {
         $round $target $delayed [llength $units]]
 }
 
+# SCAN ORDER BY LEAF
+# A scan step from one clock leaf to another sees the skew between the leaves on a path of one
+# wire, and most hold cells on scan paths came from such steps. Each run of a chain between its
+# lockup latches is put in order again leaf by leaf, with its first and last flop kept, so the
+# lockup latches, chain lengths and chain ends stay as stitched.
+source $flow_dir/scan_leaf_order.tcl
+
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin

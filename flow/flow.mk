@@ -46,7 +46,7 @@ $(LAYOUT_DIR)/4_place_global.odb: $(LAYOUT_DIR)/3_scan_replace.odb \
     $(call layout_stamp,flow/place_global.tcl flow/check_constraints.tcl flow/settings.tcl $(LAYOUT_SDC))
 	$(call layout_stage,place_global)
 
-$(LAYOUT_DIR)/5_scan_stitch.odb: $(LAYOUT_DIR)/4_place_global.odb $(call layout_stamp,flow/scan_stitch.tcl flow/settings.tcl)
+$(LAYOUT_DIR)/5_scan_stitch.odb: $(LAYOUT_DIR)/4_place_global.odb $(call layout_stamp,flow/scan_stitch.tcl flow/scan_order.tcl flow/settings.tcl)
 	$(call layout_stage,scan_stitch)
 
 $(LAYOUT_DIR)/6_place_detail.odb: $(LAYOUT_DIR)/5_scan_stitch.odb \
@@ -61,7 +61,8 @@ finish: $(LAYOUT_DIR)/11_finish.odb
 gds: $(LAYOUT_DIR)/wcb.gds
 layout: gds
 
-$(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/6_place_detail.odb $(call layout_stamp,flow/cts.tcl flow/test_nets.tcl flow/settings.tcl $(LAYOUT_SDC))
+$(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/6_place_detail.odb \
+    $(call layout_stamp,flow/cts.tcl flow/scan_leaf_order.tcl flow/scan_order.tcl flow/test_nets.tcl flow/settings.tcl $(LAYOUT_SDC))
 	$(call layout_stage,cts)
 
 $(LAYOUT_DIR)/8_route_global.odb: $(LAYOUT_DIR)/7_cts.odb \
