@@ -345,8 +345,9 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # SCAN ORDER BY LEAF
-# A scan step from one clock leaf to another sees the skew between the leaves on a path of one
-# wire, and most hold cells on scan paths came from such steps. Each run of a chain between its
+# A scan step from one clock leaf to another sees the skew and the derate of the two clock paths
+# below the point where they part, on a path of one wire, and most hold cells on scan paths came
+# from steps between leaves that part near the root. Each run of a chain between its
 # lockup latches is put in order again leaf by leaf, with its first and last flop kept, so the
 # lockup latches, chain lengths and chain ends stay as stitched.
 source $flow_dir/scan_leaf_order.tcl

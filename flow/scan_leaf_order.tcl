@@ -83,15 +83,90 @@ proc leaf_of {inst} {
     return [[[$inst findITerm CLK] getNet] getName]
 }
 
+# CLOCK PATHS
+# A register's clock path, as the nets from its leaf up through buffers, inverters and clock
+# gates to the root. Where the paths of two registers part decides how much of their clock is
+# not shared. The 5% derate of each side counts on that part alone, so a scan step between
+# leaves that part near the root loses some 10 ps of hold slack at FF even between leaves of equal
+# arrival, while a step between leaves of one parent loses little.
+proc clock_path {net} {
+    global clock_path_memo
+    set leaf [$net getName]
+    if {[info exists clock_path_memo($leaf)]} {
+        return $clock_path_memo($leaf)
+    }
+    set names {}
+    while {$net ne "NULL" && [llength $names] < 64} {
+        lappend names [$net getName]
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set input NULL
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+                set input [$iterm getNet]
+            }
+        }
+        set net $input
+    }
+    set clock_path_memo($leaf) $names
+    return $names
+}
+
+# The number of nets above the higher of two leaves at which their clock paths meet.
+proc parting_level {a b} {
+    global node_branch parting_memo
+    set key "$node_branch($a) $node_branch($b)"
+    if {![info exists parting_memo($key)]} {
+        set path_a $::node_path($a)
+        set path_b $::node_path($b)
+        set level [llength $path_a]
+        set index 0
+        foreach net $path_a {
+            set other [lsearch -exact $path_b $net]
+            if {$other >= 0} {
+                set level [expr {max($index, $other)}]
+                break
+            }
+            incr index
+        }
+        set parting_memo($key) $level
+    }
+    return $parting_memo($key)
+}
+
+# A step is charged only where the clock paths of its two registers part further up than the
+# set number of nets. This replaces the charge per group of the stitch.
+proc step_length {a b} {
+    global scan_step_penalty scan_leaf_common_levels
+    set length [distance $a $b]
+    if {[parting_level $a $b] > $scan_leaf_common_levels} {
+        set length [expr {$length + $scan_step_penalty}]
+    }
+    return $length
+}
+
 proc leaf_steps {names} {
-    global node_branch
+    global node_branch scan_leaf_common_levels
     set steps 0
+    set far 0
     foreach a [lrange $names 0 end-1] b [lrange $names 1 end] {
         if {$node_branch($a) ne $node_branch($b)} {
             incr steps
         }
+        if {[parting_level $a $b] > $scan_leaf_common_levels} {
+            incr far
+        }
     }
-    return $steps
+    return [list $steps $far]
+}
+
+proc count_steps {when names} {
+    global counts
+    lassign [leaf_steps $names] steps far
+    dict incr counts steps_$when $steps
+    dict incr counts far_$when $far
 }
 
 proc path_length {names} {
@@ -104,8 +179,8 @@ proc path_length {names} {
 
 # ORDER
 # A run takes part only if every register in it takes the rising edge of core_clk. Within it
-# the chain goes to the nearest register, a step to another leaf counting extra, and 2-opt and
-# Or-opt moves then shorten it under the same charge.
+# the chain goes to the nearest register, a step between leaves whose clock paths part far up
+# counting extra, and 2-opt and Or-opt moves then shorten it under the same charge.
 set scan_step_penalty $scan_leaf_penalty
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -128,7 +203,7 @@ foreach items $chains_before {
     }
 }
 
-set counts [dict create runs 0 kept 0 links 0 moved 0 steps_before 0 steps_after 0 length_before 0.0 length_after 0.0]
+set counts [dict create runs 0 kept 0 links 0 moved 0 steps_before 0 steps_after 0 far_before 0 far_after 0 length_before 0.0 length_after 0.0]
 set stale_nets {}
 foreach run $runs {
     set eligible [expr {[llength $run] >= 4}]
@@ -142,13 +217,14 @@ foreach run $runs {
         set node_x($inst) [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set node_y($inst) [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         set node_branch($inst) [leaf_of $inst]
+        set node_path($inst) [clock_path [[$inst findITerm CLK] getNet]]
     }
     dict incr counts links [expr {[llength $run] - 1}]
-    dict set counts steps_before [expr {[dict get $counts steps_before] + [leaf_steps $run]}]
+    count_steps before $run
     dict set counts length_before [expr {[dict get $counts length_before] + [path_length $run]}]
     if {!$eligible} {
         dict incr counts kept
-        dict set counts steps_after [expr {[dict get $counts steps_after] + [leaf_steps $run]}]
+        count_steps after $run
         dict set counts length_after [expr {[dict get $counts length_after] + [path_length $run]}]
         continue
     }
@@ -188,7 +264,7 @@ foreach run $runs {
     if {$cost_new >= $cost_old} {
         set path $run
     }
-    dict set counts steps_after [expr {[dict get $counts steps_after] + [leaf_steps $path]}]
+    count_steps after $path
     dict set counts length_after [expr {[dict get $counts length_after] + [path_length $path]}]
 
     # RECONNECTION
@@ -270,7 +346,8 @@ foreach items [trace_chains] {
 }
 close $order
 
-puts [format "scan leaf order: %d runs ordered, %d kept, %d of %d links moved, leaf steps %d -> %d, scan length %.0f -> %.0f um, %d buffers removed, %d lockup latches" \
+puts [format "scan leaf order: %d runs ordered, %d kept, %d of %d links moved, leaf steps %d -> %d, far steps %d -> %d, scan length %.0f -> %.0f um, %d buffers removed, %d lockup latches" \
     [dict get $counts runs] [dict get $counts kept] [dict get $counts moved] [dict get $counts links] \
     [dict get $counts steps_before] [dict get $counts steps_after] \
+    [dict get $counts far_before] [dict get $counts far_after] \
     [dict get $counts length_before] [dict get $counts length_after] $removed_buffers $lockup_total]

@@ -109,7 +109,8 @@ set lockup_master DLLx1_ASAP7_75t_R
 set sync_first_stage_pattern {*stage1_q*}
 set scan_crossing_penalty 20.0     ;# um charged for a step between clock branches
 set scan_neighbours 8
-set scan_leaf_penalty 10.0         ;# um charged for a step between clock leaves, once the tree is built
+set scan_leaf_penalty 10.0         ;# um charged for a step between clock leaves, once the tree is built,
+set scan_leaf_common_levels 3      ;# whose clock paths part more than this many nets above either leaf
 
 # CLOCK TREE
 # Top branches of the core_clk tree, as fractions of the core. A chain that passes from one
