@@ -204,9 +204,11 @@ Scan
 * ``scan_mode`` makes the reset synchronizer pass ``rst_n`` straight through and holds the BIST start low. ``scan_en`` is
   the test enable of every clock gate.
 * Once the clock tree is built, each run of a chain between two lockup latches is put in order again, leaf buffer by
-  leaf buffer, with its first and last flop kept. Chain neighbours on one leaf see almost no skew on their one-wire path,
-  and the steps from one leaf to another, which need hold cells when the capturing leaf is late, fall by half. A step to
-  another leaf is charged as 10 um of extra wire in the ordering, which lengthens the scan wiring by about 40%.
+  leaf buffer, with its first and last flop kept. Chain neighbours on one leaf see almost no skew on their one-wire path.
+  A step between leaves whose clock paths part more than three nets above them loses some 10 ps of hold slack at FF to
+  the derate of the parts that the two paths do not share, and is charged as 10 um of extra wire in the ordering; steps
+  between nearer leaves are free. This lengthens the scan wiring by about 45% and removes most hold cells from scan
+  paths (runs 016 and 018).
 * Scan-chain nets must stay under 5% of the routed signal wirelength.
 
 Clocks and modes
@@ -350,6 +352,8 @@ run   column   nets crossing  free M6 tracks  M6 use  M5 use
 012   east     1,110          1,972           64.9%   15.6%
 015   west     1,078          1,972           59.3%   7.0%
 015   east     1,106          1,972           65.7%   16.7%
+016   west     1,068          1,972           58.6%   6.6%
+016   east     1,123          1,972           66.0%   17.0%
 ===== ======== ============== =============== ======= =======
 
 The budget is not met. On the routed layout of run 011 (commit 90b4a9b), 1,036 nets cross the west column on M6 against
@@ -358,8 +362,15 @@ and over single macros it reaches 85% (``u_mask``) and 81% (``u_data3``). The ro
 so the crossing fits, with less room to spare than planned. The east column's box includes its empty middle slot, where
 cells stand and M1 to M4 are open to routing. Run 012 has the same M6 straps and reads up to 38 more crossing nets and
 1.9 points more M6 use, so the figures move a little from build to build. The release layout of run 015, with the
-test-control trees and the east straps, reads 1,078 nets and 54.7% of the free tracks over the west column.
-``runs/crossing_m6.png`` shows the M6 wires over both columns in run 015. The global route of the placed layout of run 011, which draws the congestion map
+test-control trees and the east straps, reads 1,078 nets and 54.7% of the free tracks over the west column, and
+run 016 1,068 nets and 54.2%. ``runs/crossing_m6.png`` shows the M6 wires over both columns in run 016.
+
+Three trials against the crossing were judged at global route on run 015's netlist (run 017): cells moved to the side
+of the columns where their connections are, registers moved after global placement, and the east column's write path
+moved west of the columns. The last took the east column to 697 nets, but none brought the west column under 1,019.
+Its read data (205 nets), the write pipeline (about 200) and the ordering tracker's links with the match results and
+drain select (about 360) cross it because the entry array lies west of the columns and the egress east. The budget
+stays open. The global route of the placed layout of run 011, which draws the congestion map
 (``runs/congestion_m6.png``), had read a mean M6 usage of 58% on the gcells over the west column's macros.
 
 Routing layers and the M7 band
@@ -457,26 +468,26 @@ Sizes and margins
 figure                            planned or limit              measured
 ================================= ============================= ===========================
 ``ENTRIES``                       48 to 64 (64 planned)         52
-placed cells                      about 50,000                  58,118 after routing (run 015)
-  synthesized                                                   44,590
-  hold                                                          4,441
-  setup repair                                                  3,608
+placed cells                      about 50,000                  57,065 after routing (run 016)
+  synthesized                                                   44,454
+  hold                                                          3,486
+  setup repair                                                  3,668
   clock tree                                                    1,911
   port buffers                                                  1,357
   scan muxes and lockup latches                                 1,125
-  test-control trees                                            913
-  slew and fanout repair                                        173
-flops and chain length            16 chains within 10 flops     16 x 694 (run 015)
+  test-control trees                                            898
+  slew and fanout repair                                        166
+flops and chain length            16 chains within 10 flops     16 x 694 (run 016)
 core outline                      116 x 163 um                  114.264 x 159.840 um, fixed at RTL freeze
-utilization at the floorplan      52%                           52.06% (run 015)
+utilization at the floorplan      52%                           52.06% (run 016)
 drain latency, port to port       cycle 7 (limit 8)             cycle 7 (bench, every run)
-``core_clk`` skew                 20 ps                         35.5 ps (run 015)
-``core_clk`` insertion            200 ps                        327.9 ps (run 015)
+``core_clk`` skew                 20 ps                         34.9 ps (run 016)
+``core_clk`` insertion            200 ps                        325.1 ps (run 016)
 setup WNS after placement         +35 ps                        +58.2 ps (run 004)
-M6 use over the west column       950 wires, 50% of free tracks 1,078 nets, 59.3% (run 015)
-SLVT share                        28% or less                   5.8% (run 015)
-scan wirelength share             under 5%                      3.27% (run 015)
-static IR drop per rail           2.4% at workload power        VDD 1.88%, VSS 1.83% (run 015)
+M6 use over the west column       950 wires, 50% of free tracks 1,068 nets, 58.6% (run 016)
+SLVT share                        28% or less                   7.6% (run 016)
+scan wirelength share             under 5%                      4.15% (run 016)
+static IR drop per rail           2.4% at workload power        VDD 1.88%, VSS 1.83% (run 016)
 writes and lines per cycle        1.0 each                      1.0000 each (bench)
 ================================= ============================= ===========================
 

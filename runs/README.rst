@@ -24,6 +24,8 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 013   simulations of run 011       --             --         --       --         --         --    --
 014   GDS, whole sign-off (part)   sign-off       +42.8 ps   0 ps     +15.0 ps   --         0     8,624
 015   GDS, whole sign-off          sign-off       +42.8 ps   0 ps     +15.0 ps   --         0     8,624
+016   GDS, whole sign-off          sign-off       +46.3 ps   0 ps     +16.1 ps   --         0     8,552
+017   global route, six trials     global routes  -2.9 ps    --       --         1 to 20    --    --
 ===== ============================ ============== ========== ======== ========== ========== ===== ============
 
 * 001: first clock tree and global route (``001-cts-route-global.rst``).
@@ -44,3 +46,7 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
   by class, column crossing, constraint stops); its whole run failed on one crossing entry and was stopped
   (``014-closure-by-class.rst``).
 * 015: the release 1.0 run from a clean clone (``015-release-signoff.rst``).
+* 016: chains ordered by clock leaf after the tree, whole sign-off from a clean clone
+  (``016-scan-leaf-order-signoff.rst``).
+* 017: six trials against the M6 crossing over the macro columns, judged at global route, none adopted; the
+  setup figure is the worst trial, +27.7 ps the best (``017-column-crossing-trials.rst``).
