@@ -354,6 +354,8 @@ run   column   nets crossing  free M6 tracks  M6 use  M5 use
 015   east     1,106          1,972           65.7%   16.7%
 016   west     1,068          1,972           58.6%   6.6%
 016   east     1,123          1,972           66.0%   17.0%
+018   west     1,067          1,972           58.8%   6.4%
+018   east     1,105          1,972           65.3%   16.9%
 ===== ======== ============== =============== ======= =======
 
 The budget is not met. On the routed layout of run 011 (commit 90b4a9b), 1,036 nets cross the west column on M6 against
@@ -363,7 +365,8 @@ so the crossing fits, with less room to spare than planned. The east column's bo
 cells stand and M1 to M4 are open to routing. Run 012 has the same M6 straps and reads up to 38 more crossing nets and
 1.9 points more M6 use, so the figures move a little from build to build. The release layout of run 015, with the
 test-control trees and the east straps, reads 1,078 nets and 54.7% of the free tracks over the west column, and
-run 016 1,068 nets and 54.2%. ``runs/crossing_m6.png`` shows the M6 wires over both columns in run 016.
+run 016 1,068 nets and 54.2%, and run 018 1,067 nets and 54.1%. ``runs/crossing_m6.png`` shows the M6 wires over
+both columns in run 018.
 
 Three trials against the crossing were judged at global route on run 015's netlist (run 017): cells moved to the side
 of the columns where their connections are, registers moved after global placement, and the east column's write path
@@ -468,26 +471,26 @@ Sizes and margins
 figure                            planned or limit              measured
 ================================= ============================= ===========================
 ``ENTRIES``                       48 to 64 (64 planned)         52
-placed cells                      about 50,000                  57,065 after routing (run 016)
-  synthesized                                                   44,454
-  hold                                                          3,486
-  setup repair                                                  3,668
+placed cells                      about 50,000                  56,339 after routing (run 018)
+  synthesized                                                   44,366
+  hold                                                          3,108
+  setup repair                                                  3,410
   clock tree                                                    1,911
   port buffers                                                  1,357
   scan muxes and lockup latches                                 1,125
   test-control trees                                            898
-  slew and fanout repair                                        166
-flops and chain length            16 chains within 10 flops     16 x 694 (run 016)
+  slew and fanout repair                                        164
+flops and chain length            16 chains within 10 flops     16 x 694 (run 018)
 core outline                      116 x 163 um                  114.264 x 159.840 um, fixed at RTL freeze
-utilization at the floorplan      52%                           52.06% (run 016)
+utilization at the floorplan      52%                           52.06% (run 018)
 drain latency, port to port       cycle 7 (limit 8)             cycle 7 (bench, every run)
-``core_clk`` skew                 20 ps                         34.9 ps (run 016)
-``core_clk`` insertion            200 ps                        325.1 ps (run 016)
+``core_clk`` skew                 20 ps                         33.7 ps (run 018)
+``core_clk`` insertion            200 ps                        324.5 ps (run 018)
 setup WNS after placement         +35 ps                        +58.2 ps (run 004)
-M6 use over the west column       950 wires, 50% of free tracks 1,068 nets, 58.6% (run 016)
-SLVT share                        28% or less                   7.6% (run 016)
-scan wirelength share             under 5%                      4.15% (run 016)
-static IR drop per rail           2.4% at workload power        VDD 1.88%, VSS 1.83% (run 016)
+M6 use over the west column       950 wires, 50% of free tracks 1,067 nets, 58.8% (run 018)
+SLVT share                        28% or less                   7.7% (run 018)
+scan wirelength share             under 5%                      4.28% (run 018)
+static IR drop per rail           2.4% at workload power        VDD 1.88%, VSS 1.83% (run 018)
 writes and lines per cycle        1.0 each                      1.0000 each (bench)
 ================================= ============================= ===========================
 

@@ -18,7 +18,7 @@ target itself ended with an error, since the two own clock checks failed, as in 
 ::
 
     PASS  lock 2/2, placement 4/4, size 2/2, design 14/14, structure 7/7, grid 7/7, equiv 6/6, lvs 7/7
-    PASS  crossings 13/13, macros 7/7, rtl 6/6, routing 5/5, electrical 25/25, slack 96/96, corners 17/17
+    PASS  crossings 13/13, macros 7/7, rtl 6/6, routing 5/5, parasitics 3/3, electrical 25/25, slack 96/96, corners 17/17
     PASS  coverage 3/3, bench 16/16, power 4/4, gatesim 24/24, drc 3/3, ir 2/2, mutants 2/2
     PASS  exceptions 3/3, constrained 33/33, clocks 32/32, sdc 39/39, goals 3/3
     SIGNOFF PASS wcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -69,14 +69,14 @@ lengths and chain ends stay as stitched, so the floorplan check and the scan shi
 
 The charge was chosen from a probe on run 015's tree (links under the 10 ps margin, links between leaves, scan wire):
 
-====== ================ ================== ============
-charge links under 10ps links between leaves scan wire um
-====== ================ ================== ============
-0      767              4,710              12,183
-5      345              2,359              15,992
-10     314              2,252              16,888
-30     326              2,228              17,308
-====== ================ ================== ============
+====== ================= ====================== ============
+charge links under 10 ps  links between leaves   scan wire um
+====== ================= ====================== ============
+0      767               4,710                  12,183
+5      345               2,359                  15,992
+10     314               2,252                  16,888
+30     326               2,228                  17,308
+====== ================= ====================== ============
 
 Result
 ------

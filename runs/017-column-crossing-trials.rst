@@ -54,16 +54,16 @@ The guides of the base database give 1,066 and 1,128 nets against 1,078 and 1,10
 run, so only net counts compare between the two. Setup is the worst func slack at SS after the stage's repairs;
 overflow counts global-route edges over the adjusted capacity.
 
-==== ====================================================== ================ ====== ====== ========= ========
-run  change                                                 stages rerun     west   east   setup     overflow
-==== ====================================================== ================ ====== ====== ========= ========
-base run 015's flow                                         global route     1,066  1,128  +19.7 ps  5
-a1   cells moved to the side of their connections           global route     1,064  1,057  -2.9 ps   4
-a2   the same, by chains of cells, with an 80 ps slack guard global route     1,050  986    +27.7 ps  1
-a4   a2, and registers moved after global placement         from placement   1,033  985    +5.0 ps   1
-a6   a2, and the write path moved west after placement      from placement   1,019  697    +15.3 ps  7
-a7   a6 and a4 together                                     from placement   996    671    +1.2 ps   20
-==== ====================================================== ================ ====== ====== ========= ========
+==== ======================================================== ================ ====== ====== ========= ========
+run  change                                                   stages rerun     west   east   setup     overflow
+==== ======================================================== ================ ====== ====== ========= ========
+base run 015's flow                                           global route     1,066  1,128  +19.7 ps  5
+a1   cells moved to the side of their connections             global route     1,064  1,057  -2.9 ps   4
+a2   the same, by chains of cells, with an 80 ps slack guard  global route     1,050  986    +27.7 ps  1
+a4   a2, and registers moved after global placement           from placement   1,033  985    +5.0 ps   1
+a6   a2, and the write path moved west after placement        from placement   1,019  697    +15.3 ps  7
+a7   a6 and a4 together                                       from placement   996    671    +1.2 ps   20
+==== ======================================================== ================ ====== ====== ========= ========
 
 * a2 held or improved every mode, with FF hold unchanged at +11.4 ps and 327 more cells (227 of them hold cells, for
   the shorter write-path wires).

@@ -26,6 +26,7 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 015   GDS, whole sign-off          sign-off       +42.8 ps   0 ps     +15.0 ps   --         0     8,624
 016   GDS, whole sign-off          sign-off       +46.3 ps   0 ps     +16.1 ps   --         0     8,552
 017   global route, six trials     global routes  -2.9 ps    --       --         1 to 20    --    --
+018   GDS, whole sign-off          sign-off       +52.9 ps   0 ps     +16.1 ps   --         0     8,512
 ===== ============================ ============== ========== ======== ========== ========== ===== ============
 
 * 001: first clock tree and global route (``001-cts-route-global.rst``).
@@ -50,3 +51,5 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
   (``016-scan-leaf-order-signoff.rst``).
 * 017: six trials against the M6 crossing over the macro columns, judged at global route, none adopted; the
   setup figure is the worst trial, +27.7 ps the best (``017-column-crossing-trials.rst``).
+* 018: scan steps charged by where the two clock paths part, the release 1.2 run from a clean clone
+  (``018-clock-parting-scan-order-signoff.rst``).
