@@ -1,0 +1,15 @@
+# HOOKS OF THE LAYOUT TOOL
+# The layout scripts keep to OpenROAD's commands. Where laypnr needs an option of its own to
+# do what the OpenROAD command does, a hook procedure here gives it, and flow/settings.tcl
+# gives the same procedures without options for any other tool. tools.mk hands this file to
+# every layout script through PNR_HOOKS.
+
+# Extra options of hold repair at a stage. laypnr's repair_timing -hold also pads ends that
+# already meet the hold margin unless -hold_missed_only is given; OpenROAD's repairs only the
+# ends under the margin. At the ECO stage, on extracted wires, the margin is all that is kept.
+proc hook_hold_repair_options {stage} {
+    if {$stage eq "eco"} {
+        return {-hold_missed_only}
+    }
+    return {}
+}
