@@ -102,7 +102,11 @@ repair_timing -setup -setup_margin $setup_margin
 # The delay cells serve hold repair only. Freed earlier, they were taken as slew buffers on
 # nets of forty loads, which then broke the slew limit once extracted.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+# On the extracted wires the margin is all that hold repair needs to keep: an end that meets it
+# gets no further padding (the hook gives the option where the tool pads by default). Padded
+# here, 419 scan links of run 016 had taken hold cells that the stage's own timing read at
+# 10.8 ps or more.
+repair_timing -hold -hold_margin $hold_margin {*}[hook_hold_repair_options eco]
 source $flow_dir/test_nets.tcl
 build_test_nets eco
 set locked {}

@@ -73,7 +73,8 @@ $(LAYOUT_DIR)/9_route_detail.odb: $(LAYOUT_DIR)/8_route_global.odb \
     $(call layout_stamp,flow/route_detail.tcl flow/settings.tcl)
 	$(call layout_stage,route_detail)
 
-$(LAYOUT_DIR)/10_eco.odb: $(LAYOUT_DIR)/9_route_detail.odb $(call layout_stamp,flow/eco.tcl flow/test_nets.tcl flow/settings.tcl $(LAYOUT_SDC))
+$(LAYOUT_DIR)/10_eco.odb: $(LAYOUT_DIR)/9_route_detail.odb \
+    $(call layout_stamp,flow/eco.tcl flow/test_nets.tcl flow/settings.tcl $(PNR_HOOKS) $(LAYOUT_SDC))
 	$(call layout_stage,eco)
 
 # The final DEF and netlist are named after the design, for sign-off and the hand-off views.

@@ -194,3 +194,13 @@ set filler_masters {}
 foreach vt {R L SL} {
     lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# HOOKS
+# A command may need an option that one layout tool has beyond OpenROAD's. The scripts ask a
+# hook procedure for it; these give none, and the file named by PNR_HOOKS replaces them.
+proc hook_hold_repair_options {stage} {
+    return {}
+}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source [file join $project_dir $::env(PNR_HOOKS)]
+}
