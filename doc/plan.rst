@@ -356,6 +356,8 @@ run   column   nets crossing  free M6 tracks  M6 use  M5 use
 016   east     1,123          1,972           66.0%   17.0%
 018   west     1,067          1,972           58.8%   6.4%
 018   east     1,105          1,972           65.3%   16.9%
+019   west     1,067          1,972           58.8%   6.4%
+019   east     1,105          1,972           65.3%   16.9%
 ===== ======== ============== =============== ======= =======
 
 The budget is not met. On the routed layout of run 011 (commit 90b4a9b), 1,036 nets cross the west column on M6 against
@@ -365,8 +367,8 @@ so the crossing fits, with less room to spare than planned. The east column's bo
 cells stand and M1 to M4 are open to routing. Run 012 has the same M6 straps and reads up to 38 more crossing nets and
 1.9 points more M6 use, so the figures move a little from build to build. The release layout of run 015, with the
 test-control trees and the east straps, reads 1,078 nets and 54.7% of the free tracks over the west column, and
-run 016 1,068 nets and 54.2%, and run 018 1,067 nets and 54.1%. ``runs/crossing_m6.png`` shows the M6 wires over
-both columns in run 018.
+run 016 1,068 nets and 54.2%, and runs 018 and 019 1,067 nets and 54.1%. ``runs/crossing_m6.png`` shows the M6 wires
+over both columns in run 019.
 
 Three trials against the crossing were judged at global route on run 015's netlist (run 017): cells moved to the side
 of the columns where their connections are, registers moved after global placement, and the east column's write path
@@ -424,6 +426,10 @@ registers are held within 10 ps of it, inside the 30 ps that sign-off allows on 
 60 ps at the typical corner. The ``tck`` tree's insertion is matched to ``core_clk``'s within 50 ps, so the
 crossing and lockup paths in shift and capture need little hold repair.
 
+Hold is repaired with delay cells at the tree, global-route and ECO stages, to a margin of 10 ps at FF. The first two
+stages time estimated wires and keep slack in hand beyond the margin; the ECO stage times the extracted wires and
+repairs only the ends under the margin, which keeps about 600 cells out (run 019).
+
 The tree builder leaves the registers behind clock gates about 30 ps later than the ungated ones. The tree stage
 therefore puts a buffer ahead of each ungated leaf whose registers arrive more than 15 ps before the gated registers'
 mean. The ``tck`` tree gets buffers at its root in the ECO stage, judged on the extracted wires, until its latest
@@ -471,26 +477,26 @@ Sizes and margins
 figure                            planned or limit              measured
 ================================= ============================= ===========================
 ``ENTRIES``                       48 to 64 (64 planned)         52
-placed cells                      about 50,000                  56,339 after routing (run 018)
+placed cells                      about 50,000                  55,716 after routing (run 019)
   synthesized                                                   44,366
-  hold                                                          3,108
+  hold                                                          2,485
   setup repair                                                  3,410
   clock tree                                                    1,911
   port buffers                                                  1,357
   scan muxes and lockup latches                                 1,125
   test-control trees                                            898
   slew and fanout repair                                        164
-flops and chain length            16 chains within 10 flops     16 x 694 (run 018)
+flops and chain length            16 chains within 10 flops     16 x 694 (run 019)
 core outline                      116 x 163 um                  114.264 x 159.840 um, fixed at RTL freeze
-utilization at the floorplan      52%                           52.06% (run 018)
+utilization at the floorplan      52%                           52.06% (run 019)
 drain latency, port to port       cycle 7 (limit 8)             cycle 7 (bench, every run)
-``core_clk`` skew                 20 ps                         33.7 ps (run 018)
-``core_clk`` insertion            200 ps                        324.5 ps (run 018)
+``core_clk`` skew                 20 ps                         33.7 ps (run 019)
+``core_clk`` insertion            200 ps                        324.6 ps (run 019)
 setup WNS after placement         +35 ps                        +58.2 ps (run 004)
-M6 use over the west column       950 wires, 50% of free tracks 1,067 nets, 58.8% (run 018)
-SLVT share                        28% or less                   7.7% (run 018)
-scan wirelength share             under 5%                      4.28% (run 018)
-static IR drop per rail           2.4% at workload power        VDD 1.88%, VSS 1.83% (run 018)
+M6 use over the west column       950 wires, 50% of free tracks 1,067 nets, 58.8% (run 019)
+SLVT share                        28% or less                   7.8% (run 019)
+scan wirelength share             under 5%                      4.24% (run 019)
+static IR drop per rail           2.4% at workload power        VDD 1.88%, VSS 1.83% (run 019)
 writes and lines per cycle        1.0 each                      1.0000 each (bench)
 ================================= ============================= ===========================
 

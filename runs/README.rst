@@ -27,6 +27,7 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 016   GDS, whole sign-off          sign-off       +46.3 ps   0 ps     +16.1 ps   --         0     8,552
 017   global route, six trials     global routes  -2.9 ps    --       --         1 to 20    --    --
 018   GDS, whole sign-off          sign-off       +52.9 ps   0 ps     +16.1 ps   --         0     8,512
+019   GDS, whole sign-off          sign-off       +52.9 ps   0 ps     +11.6 ps   --         0     8,476
 ===== ============================ ============== ========== ======== ========== ========== ===== ============
 
 * 001: first clock tree and global route (``001-cts-route-global.rst``).
@@ -53,3 +54,5 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
   setup figure is the worst trial, +27.7 ps the best (``017-column-crossing-trials.rst``).
 * 018: scan steps charged by where the two clock paths part, the release 1.2 run from a clean clone
   (``018-clock-parting-scan-order-signoff.rst``).
+* 019: no hold padding beyond the margin at the ECO stage, the release 1.3 run from a clean clone
+  (``019-eco-hold-margin-signoff.rst``).
