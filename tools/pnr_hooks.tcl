@@ -6,10 +6,8 @@
 
 # Extra options of hold repair at a stage. laypnr's repair_timing -hold also pads ends that
 # already meet the hold margin unless -hold_missed_only is given; OpenROAD's repairs only the
-# ends under the margin. At the ECO stage, on extracted wires, the margin is all that is kept.
+# ends under the margin. Every stage keeps the margin alone, and the ECO stage repairs on the
+# extracted wires whatever the estimates of the earlier stages missed.
 proc hook_hold_repair_options {stage} {
-    if {$stage eq "eco"} {
-        return {-hold_missed_only}
-    }
-    return {}
+    return {-hold_missed_only}
 }
