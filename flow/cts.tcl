@@ -356,10 +356,14 @@ source $flow_dir/scan_leaf_order.tcl
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 repair_timing -setup -setup_margin $setup_margin
+
 # The delay cells serve hold repair only. Freed earlier, they were taken as slew buffers on
 # nets of forty loads, which then broke the slew limit once extracted.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+# Only the ends under the margin are repaired. Padding beyond it on estimated wires cost 1,130
+# cells at global route in run 019, most of which the routed wires did not need, and the ECO
+# stage repairs what the estimates miss.
+repair_timing -hold -hold_margin $hold_margin {*}[hook_hold_repair_options cts]
 detailed_placement
 check_placement -report_file_name $layout_dir/cts_placement.rpt
 

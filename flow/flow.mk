@@ -62,11 +62,12 @@ gds: $(LAYOUT_DIR)/wcb.gds
 layout: gds
 
 $(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/6_place_detail.odb \
-    $(call layout_stamp,flow/cts.tcl flow/scan_leaf_order.tcl flow/scan_order.tcl flow/test_nets.tcl flow/settings.tcl $(LAYOUT_SDC))
+    $(call layout_stamp,flow/cts.tcl flow/scan_leaf_order.tcl flow/scan_order.tcl flow/test_nets.tcl flow/settings.tcl \
+        $(PNR_HOOKS) $(LAYOUT_SDC))
 	$(call layout_stage,cts)
 
 $(LAYOUT_DIR)/8_route_global.odb: $(LAYOUT_DIR)/7_cts.odb \
-    $(call layout_stamp,flow/route_global.tcl flow/test_nets.tcl flow/settings.tcl $(LAYOUT_SDC))
+    $(call layout_stamp,flow/route_global.tcl flow/test_nets.tcl flow/settings.tcl $(PNR_HOOKS) $(LAYOUT_SDC))
 	$(call layout_stage,route_global)
 
 $(LAYOUT_DIR)/9_route_detail.odb: $(LAYOUT_DIR)/8_route_global.odb \

@@ -57,7 +57,7 @@ repair_timing -setup -setup_margin $setup_margin
 # The delay cells serve hold repair only. Freed earlier, they were taken as slew buffers on
 # nets of forty loads, which then broke the slew limit once extracted.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hook_hold_repair_options route_global]
 source $flow_dir/test_nets.tcl
 build_test_nets route_global -estimate -global_routing
 global_route -start_incremental
