@@ -357,6 +357,56 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 repair_timing -setup -setup_margin $setup_margin
 
+# INPUT DELAY CELLS
+# An input's least delay is 0 ps from the registers' mean clock arrival, and the capturing
+# register sees that edge late by its skew and derates, so an input path without hold cells
+# misses hold at FF by up to 13 ps (run 019). Where the input keeps its setup reserve at SS, its port buffer becomes the delay cell
+# that gives the missing delay, in place of hold cells behind it. The cells are tried from the
+# one whose delay covers the miss down to the smallest, and the timer judges each.
+estimate_parasitics -placement
+set input_delay_cells 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getITermCount] != 1} {
+        continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {[[$buffer getMaster] getName] ne $port_buffer} {
+        continue
+    }
+    set output [get_pins [$buffer getName]/Y]
+    set hold_slack [get_property $output slack_min]
+    if {$hold_slack >= $hold_margin || [get_property $output slack_max] < $input_delay_setup_reserve} {
+        continue
+    }
+    set candidates {}
+    foreach entry $input_delay_cells_by_delay {
+        lassign $entry cell added
+        set candidates [linsert $candidates 0 $cell]
+        if {$hold_slack + $added >= $hold_margin} {
+            break
+        }
+    }
+    set chosen $port_buffer
+    foreach cell $candidates {
+        replace_cell [$buffer getName] $cell
+        if {[get_property $output slack_max] >= $input_delay_setup_reserve} {
+            set chosen $cell
+            break
+        }
+    }
+    if {$chosen eq $port_buffer} {
+        replace_cell [$buffer getName] $port_buffer
+    } else {
+        incr input_delay_cells
+    }
+}
+puts "input delay cells: $input_delay_cells port buffers replaced"
+detailed_placement
+
 # The delay cells serve hold repair only. Freed earlier, they were taken as slew buffers on
 # nets of forty loads, which then broke the slew limit once extracted.
 unset_dont_use $hold_cells

@@ -179,6 +179,15 @@ set capacitance_margin 10         ;# percent
 # The macros' inputs need 50 ps of hold at every corner. The kit's delay cells, barred from
 # placement with the other weak cells, are freed for the hold repairs after it.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Port buffers of inputs that miss hold at FF, with the delay that each adds to the plain port
+# buffer there on a light load (ps, from the kit's Liberty tables), and the setup slack at SS
+# that an input keeps after the change.
+set input_delay_cells_by_delay {
+    {HB2xp67_ASAP7_75t_R 5}
+    {HB3xp67_ASAP7_75t_R 13}
+    {HB4xp67_ASAP7_75t_R 21}
+}
+set input_delay_setup_reserve 100 ;# ps
 
 # ROUTING
 set routing_layers M2-M7
