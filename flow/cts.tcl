@@ -261,88 +261,12 @@ foreach mode $modes {
 }
 set_mode [lindex $modes 0]
 
-# CLOCK DELAY BALANCE
-# The tree builder leaves the registers behind clock gates, and the macros, some 25 ps later
-# than the ungated registers. A buffer goes ahead of each leaf buffer of the ungated tree whose
-# registers arrive more than half a buffer's delay before the gated registers' mean, at most one
-# in each of two rounds. Delaying gates as well spread the arrivals further.
-proc arrival_of {iterm} {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    return [get_property $pin arrival_max_rise]
-}
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-proc is_buffer {inst} {
-    return [expr {[string match BUF* [[$inst getMaster] getName]] && ![regexp {^clock_macro_} [$inst getName]]}]
-}
-proc is_gate {inst} {
-    return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
-}
-proc clock_loads {net} {
-    return [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-}
-proc registers_below {net} {
-    set registers {}
-    foreach iterm [clock_loads $net] {
-        set inst [$iterm getInst]
-        if {[is_buffer $inst]} {
-            lappend registers {*}[registers_below [[$inst findITerm Y] getNet]]
-        } elseif {![is_gate $inst]} {
-            lappend registers $iterm
-        }
-    }
-    return $registers
-}
-
-set clock_delays 0
-for {set round 1} {$round <= 2} {incr round} {
-    estimate_parasitics -placement
-    set units {}
-    set gated {}
-    set pending [list $root_net]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set registers {}
-        set plain 1
-        foreach iterm [clock_loads $net] {
-            set inst [$iterm getInst]
-            if {[is_buffer $inst]} {
-                lappend pending [[$inst findITerm Y] getNet]
-                continue
-            }
-            if {[is_gate $inst]} {
-                set below [registers_below [[$inst findITerm GCLK] getNet]]
-                lappend gated {*}[lmap register $below {arrival_of $register}]
-                set plain 0
-            } elseif {[regexp {^clock_macro_} [$inst getName]]} {
-                set plain 0
-            } else {
-                lappend registers $iterm
-            }
-        }
-        set driver [driver_of $net]
-        if {$plain && [llength $registers] && [regexp {^clkbuf_} [[$driver getInst] getName]]} {
-            lappend units [list [[$driver getInst] findITerm A] [mean [lmap register $registers {arrival_of $register}]]]
-        }
-    }
-    set target [mean $gated]
-    set delayed 0
-    foreach unit $units {
-        lassign $unit iterm arrival
-        if {$target - $arrival > $clock_delay_step / 2.0} {
-            insert_buffer -buffer_cell $clock_delay_cell \
-                -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
-                -buffer_name clock_delay_$clock_delays -net_name clock_delay_${clock_delays}_out
-            incr clock_delays
-            incr delayed
-        }
-    }
-    detailed_placement
-    puts [format "clock delay balance, round %d: gated mean %.1f ps, %d of %d leaves delayed" \
-        $round $target $delayed [llength $units]]
-}
+# CLOCK UNIT BALANCE
+# Judged here on estimated wires, and again at the ECO stage on the extracted ones.
+source $flow_dir/clock_balance.tcl
+estimate_parasitics -placement
+balance_clock_units cts
+detailed_placement
 
 # SCAN ORDER BY LEAF
 # A scan step from one clock leaf to another sees the skew and the derate of the two clock paths
@@ -360,8 +284,9 @@ repair_timing -setup -setup_margin $setup_margin
 # INPUT DELAY CELLS
 # An input's least delay is 0 ps from the registers' mean clock arrival, and the capturing
 # register sees that edge late by its skew and derates, so an input path without hold cells
-# misses hold at FF by up to 13 ps (run 019). Where the input keeps its setup reserve at SS, its port buffer becomes the delay cell
-# that gives the missing delay, in place of hold cells behind it. The cells are tried from the
+# misses hold at FF by up to 13 ps (run 019). Where the input keeps its setup reserve at SS, its
+# port buffer becomes the delay cell that gives the missing delay, in place of hold cells behind
+# it. The cells are tried from the
 # one whose delay covers the miss down to the smallest, and the timer judges each.
 estimate_parasitics -placement
 set input_delay_cells 0

@@ -65,6 +65,19 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# CLOCK UNIT BALANCE
+# The units are balanced again on the extracted wires, mostly by resizing the delay cells of
+# the tree stage. The constraints are read again afterwards, since the port delays count from
+# the mean clock arrival.
+source $flow_dir/clock_balance.tcl
+puts $report [balance_clock_units eco]
+foreach mode $modes {
+    read_sdc -mode $mode $mode_sdc($mode)
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode [lindex $modes 0]
+
 # TCK LATENCY
 # The tck tree is short, and its registers meet core_clk registers in the chains and at the
 # crossings. Buffers at its root bring its latest arrival to within 25 ps of core_clk's. This is

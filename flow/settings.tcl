@@ -167,8 +167,15 @@ set clock_sink_cluster 24
 set clock_sink_diameter 30
 set macro_clock_pins {wclk rclk}
 set tck_delay_cell BUFx4_ASAP7_75t_R
-set clock_delay_cell BUFx4_ASAP7_75t_R
-set clock_delay_step 30.0         ;# ps, that cell's delay ahead of a leaf buffer at SS, estimated
+# Delay cells ahead of a clock unit, about 17 to 75 ps at SS on a light load and up to 145 ps in
+# place; the quantile of the units' mean arrivals that they bring the units to; the gap under
+# which a gate stays on its leaf; and the passes of the balance.
+set clock_balance_cells {BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB2xp67_ASAP7_75t_SL
+    BUFx2_ASAP7_75t_R HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_L
+    HB4xp67_ASAP7_75t_R}
+set clock_balance_quantile 0.97
+set clock_balance_tolerance 5.0   ;# ps
+set clock_balance_passes 2
 set tck_latency_gap 25.0          ;# ps, core_clk's latest arrival over tck's
 set setup_margin 10               ;# ps, for the wires still to come
 set hold_margin 10                ;# ps

@@ -1,0 +1,261 @@
+# CLOCK UNIT BALANCE
+# A unit is the registers of one leaf buffer of the core_clk tree, the clock pins of one macro,
+# or all the registers behind one clock gate. The tree builder leaves gates with one to three
+# buffer levels below them, so whole units arrived up to 60 ps apart, while the registers inside
+# a unit lie within a few ps. Each unit that arrives early gets one delay cell ahead of its leaf
+# buffer or gate, so that its mean arrival at SS meets a common target. The cell is the one of a
+# ladder whose delay, measured in place, is nearest to the unit's gap. The target is a high
+# quantile of the units' arrivals, which leaves the few latest units as they are rather than
+# delaying every other one to them. A unit that already has its delay cell gets it resized or
+# taken out, so the step runs again on the routed wires.
+
+namespace eval clock_balance {
+    variable count 0
+}
+
+proc clock_balance::pin {iterm} {
+    return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+
+proc clock_balance::driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc clock_balance::is_gate {inst} {
+    return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+}
+
+proc clock_balance::is_repeater {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[regexp {^(BUF|HB)} $master] && ![regexp {^clock_macro_} [$inst getName]]}]
+}
+
+proc clock_balance::registers_below {net} {
+    set registers {}
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            lappend registers {*}[registers_below [[$inst findITerm Y] getNet]]
+        } elseif {[is_gate $inst]} {
+            lappend registers {*}[registers_below [[$inst findITerm GCLK] getNet]]
+        } elseif {![regexp {^clock_macro_} [$inst getName]]} {
+            lappend registers $iterm
+        }
+    }
+    return $registers
+}
+
+# Units as {kind input registers ?gates?}: the input is the leaf or macro buffer's A or the gate's
+# CLK, and gates are those that hang on a leaf's net beside its registers.
+proc clock_balance::units {root_net} {
+    set units {}
+    set pending [list $root_net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set registers {}
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_gate $inst]} {
+                set below [registers_below [[$inst findITerm GCLK] getNet]]
+                if {[llength $below]} {
+                    lappend units [list gate $iterm $below]
+                }
+            } elseif {[is_repeater $inst]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[regexp {^clock_macro_} [$inst getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    set pins [lmap load [$output getITerms] {expr {[$load isOutputSignal] ? [continue] : $load}}]
+                    lappend units [list leaf [$inst findITerm A] $pins]
+                }
+            } else {
+                lappend registers $iterm
+            }
+        }
+        set driver [driver $net]
+        if {[llength $registers] && $driver ne "" && [is_repeater [$driver getInst]]} {
+            set gates [lmap load [$net getITerms] {expr {[$load isInputSignal] && [is_gate [$load getInst]] ? $load : [continue]}}]
+            lappend units [list leaf [[$driver getInst] findITerm A] $registers $gates]
+        }
+    }
+    return $units
+}
+
+proc clock_balance::mean_arrival {registers} {
+    set sum 0.0
+    set count 0
+    foreach iterm $registers {
+        set arrival [get_property [pin $iterm] arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : 0.0}]
+}
+
+proc clock_balance::move {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# The delay cell that feeds a unit's input alone, or "".
+proc clock_balance::delay_cell {input} {
+    set net [$input getNet]
+    set driver [driver $net]
+    if {$driver eq "" || [$net getITermCount] != 2 || ![regexp {^clock_balance_} [[$driver getInst] getName]]} {
+        return ""
+    }
+    return [$driver getInst]
+}
+
+proc clock_balance::insert {input cell_name} {
+    global block
+    variable count
+    set name clock_balance_$count
+    incr count
+    # The command appends a number to the names that it is given.
+    set buffer [insert_buffer -buffer_cell $cell_name -load_pins [pin $input] -buffer_name $name \
+        -net_name ${name}_out]
+    return [$block findInst [get_full_name $buffer]]
+}
+
+proc clock_balance::remove {input cell} {
+    set output [[$cell findITerm Y] getNet]
+    move $input [[$cell findITerm A] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+}
+
+# The delay that each cell of the ladder adds ahead of one unit, measured in place, as
+# {cell delay} sorted by delay. A cell's delay depends on the pin that it drives and on its
+# input slew, so the light-load figures of the Liberty tables order the ladder wrongly.
+proc clock_balance::measure {unit ladder} {
+    lassign $unit kind input registers
+    set base [mean_arrival $registers]
+    set cell [insert $input [lindex $ladder 0]]
+    set table {}
+    foreach cell_name $ladder {
+        replace_cell [$cell getName] $cell_name
+        lappend table [list $cell_name [expr {[mean_arrival $registers] - $base}]]
+    }
+    remove $input $cell
+    return [lsort -real -index 1 $table]
+}
+
+# Leaves are balanced first and gates after, since a gate may hang on a leaf that was delayed.
+proc balance_clock_units {stage} {
+    global block clock_balance_cells clock_balance_quantile clock_balance_tolerance clock_balance_passes
+    set root_net [[$block findBTerm core_clk] getNet]
+    set units [clock_balance::units $root_net]
+    set means [lsort -real [lmap unit $units {clock_balance::mean_arrival [lindex $unit 2]}]]
+    set target [lindex $means [expr {int($clock_balance_quantile * ([llength $means] - 1))}]]
+    set before "[format %.1f [lindex $means 0]] to [format %.1f [lindex $means end]]"
+
+    # One table for the units behind a leaf or macro buffer and one for the gates, each measured
+    # on a unit that has no delay cell yet.
+    foreach kind {leaf gate} {
+        foreach unit $units {
+            if {[lindex $unit 0] eq $kind && [llength [lindex $unit 3]] == 0 &&
+                [clock_balance::delay_cell [lindex $unit 1]] eq ""} {
+                set table($kind) [clock_balance::measure $unit $clock_balance_cells]
+                break
+            }
+        }
+        if {![info exists table($kind)]} {
+            set table($kind) [lmap cell $clock_balance_cells {list $cell 0.0}]
+        }
+        puts "clock balance $stage: $kind delays [join [lmap entry $table($kind) {format {%s %.1f} {*}$entry}] {, }]"
+    }
+
+    # A delay cell unloads its leaf's parent net, which speeds up the units measured before it,
+    # so the balance is repeated with the cells of the first pass resized.
+    set added 0
+    set resized 0
+    set moved 0
+    for {set pass 1} {$pass <= $clock_balance_passes} {incr pass} {
+        foreach kind {leaf gate} {
+            set delays $table($kind)
+            foreach unit [clock_balance::units $root_net] {
+                lassign $unit unit_kind input registers gates
+                if {$unit_kind ne $kind} {
+                    continue
+                }
+                set mean [clock_balance::mean_arrival $registers]
+                set cell [clock_balance::delay_cell $input]
+                set present 0.0
+                if {$cell ne ""} {
+                    foreach entry $delays {
+                        if {[lindex $entry 0] eq [[$cell getMaster] getName]} {
+                            set present [lindex $entry 1]
+                        }
+                    }
+                }
+                # A leaf's delay also delays the gates on its net. A gate that would hold back the
+                # leaf's registers moves up onto the leaf's input, a leaf buffer earlier, and is
+                # balanced with the other gates. No other gate is pushed past the target.
+                set unit_target $target
+                foreach gate $gates {
+                    set below [clock_balance::registers_below [[[$gate getInst] findITerm GCLK] getNet]]
+                    if {![llength $below]} {
+                        continue
+                    }
+                    set room [expr {$target - [clock_balance::mean_arrival $below]}]
+                    if {$cell eq "" && $room < $target - $mean - $clock_balance_tolerance} {
+                        clock_balance::move $gate [$input getNet]
+                        incr moved
+                        continue
+                    }
+                    set unit_target [expr {min($unit_target, $mean + $room)}]
+                }
+
+                # The delay wanted ahead of the unit, with the present cell taken out.
+                set wanted [expr {$unit_target - $mean + $present}]
+                set choice ""
+                set error [expr {abs($wanted)}]
+                foreach entry $delays {
+                    lassign $entry cell_name delay
+                    if {abs($wanted - $delay) < $error} {
+                        set choice $cell_name
+                        set error [expr {abs($wanted - $delay)}]
+                    }
+                }
+                if {$cell eq "" && $choice ne ""} {
+                    clock_balance::insert $input $choice
+                    incr added
+                } elseif {$cell ne "" && $choice eq ""} {
+                    clock_balance::remove $input $cell
+                    incr resized
+                } elseif {$cell ne "" && $choice ne [[$cell getMaster] getName]} {
+                    replace_cell [$cell getName] $choice
+                    incr resized
+                }
+            }
+        }
+    }
+    set means [lsort -real [lmap unit [clock_balance::units $root_net] {
+        clock_balance::mean_arrival [lindex $unit 2]}]]
+    set count [llength $means]
+    set line [format "clock balance %s: %d units from %s ps to %.1f to %.1f ps (5%% %.1f, 95%% %.1f), target %.1f ps, %d cells added, %d changed, %d gates moved up" \
+        $stage $count $before [lindex $means 0] [lindex $means end] [lindex $means [expr {$count / 20}]] \
+        [lindex $means [expr {$count * 19 / 20}]] $target $added $resized $moved]
+    puts $line
+    return $line
+}
