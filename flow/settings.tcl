@@ -137,7 +137,7 @@ set clock_layers M4-M7
 # for the extracted wires and for cells that later stages move.
 set test_ports {scan_en scan_mode}
 set test_max_slew 240             ;# ps at SS
-set test_max_fanout 16
+set test_max_fanout 32
 set test_trunk_fanout 8           ;# buffers below one buffer above the leaves
 set test_cluster_span 40.0        ;# um, half-perimeter of the sinks of one leaf buffer
 set test_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
