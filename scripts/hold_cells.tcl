@@ -29,10 +29,14 @@ set dbu [$block getDefUnits]
 
 # HOLD CELLS
 # Hold repair names what it inserts hold<N>, and setup repair may later resize one to a plain
-# buffer. A delay cell under another name is a port or repair buffer that hold repair resized.
+# buffer. A delay cell under another name is a port or repair buffer that hold repair resized,
+# or an input's port buffer made a delay cell. The clock balance's delay cells belong to the tree.
 set hold_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[regexp {^clock_balance_} $name]} {
+        continue
+    }
     set master [$inst getMaster]
     set named [regexp {^hold[0-9]+$} $name]
     set delay_cell [string match HB*xp67_* [$master getName]]
