@@ -358,6 +358,8 @@ run   column   nets crossing  free M6 tracks  M6 use  M5 use
 018   east     1,105          1,972           65.3%   16.9%
 019   west     1,067          1,972           58.8%   6.4%
 019   east     1,105          1,972           65.3%   16.9%
+021   west     1,059          1,972           59.3%   7.5%
+021   east     1,112          1,972           65.8%   16.6%
 ===== ======== ============== =============== ======= =======
 
 The budget is not met. On the routed layout of run 011 (commit 90b4a9b), 1,036 nets cross the west column on M6 against
@@ -367,8 +369,8 @@ so the crossing fits, with less room to spare than planned. The east column's bo
 cells stand and M1 to M4 are open to routing. Run 012 has the same M6 straps and reads up to 38 more crossing nets and
 1.9 points more M6 use, so the figures move a little from build to build. The release layout of run 015, with the
 test-control trees and the east straps, reads 1,078 nets and 54.7% of the free tracks over the west column, and
-run 016 1,068 nets and 54.2%, and runs 018 and 019 1,067 nets and 54.1%. ``runs/crossing_m6.png`` shows the M6 wires
-over both columns in run 019.
+run 016 1,068 nets and 54.2%, runs 018 and 019 1,067 nets and 54.1%, and run 021 1,059 nets and 53.7%.
+``runs/crossing_m6.png`` shows the M6 wires over both columns in run 021.
 
 Three trials against the crossing were judged at global route on run 015's netlist (run 017): cells moved to the side
 of the columns where their connections are, registers moved after global placement, and the east column's write path
@@ -426,17 +428,28 @@ registers are held within 10 ps of it, inside the 30 ps that sign-off allows on 
 60 ps at the typical corner. The ``tck`` tree's insertion is matched to ``core_clk``'s within 50 ps, so the
 crossing and lockup paths in shift and capture need little hold repair.
 
-Hold is repaired with delay cells at the tree, global-route and ECO stages, to a margin of 10 ps at FF. The first two
-stages time estimated wires and keep slack in hand beyond the margin; the ECO stage times the extracted wires and
-repairs only the ends under the margin, which keeps about 600 cells out (run 019).
+Hold is repaired with delay cells at the tree, global-route and ECO stages, to a margin of 10 ps at FF. Each stage
+repairs only the ends under the margin. The first two time estimated wires, and the ECO stage, on the extracted wires,
+repairs what they missed. Padding beyond the margin had cost about 600 cells at the ECO stage and 1,130 at global
+route (runs 018 and 019).
 
-The tree builder leaves the registers behind clock gates about 30 ps later than the ungated ones. The tree stage
-therefore puts a buffer ahead of each ungated leaf whose registers arrive more than 15 ps before the gated registers'
-mean. The ``tck`` tree gets buffers at its root in the ECO stage, judged on the extracted wires, until its latest
-arrival is within 25 ps of ``core_clk``'s. On the routed layout of run 011 the ``core_clk`` skew is 43.4 ps and its
-latest arrival 336.8 ps at SS, both over the targets, which stay open. The trunk from the clock pin to the region
-branches alone takes about 165 ps, and the gated branches spread by up to 35 ps among themselves. Setup closes with
-+43.8 ps at SS all the same.
+Inputs have a least delay of 0 ps from the registers' mean clock arrival, and the register that captures an input sees
+that edge late by its own skew and the 5% derates, so an input path without hold cells misses hold at FF by up to 13
+ps. At the tree stage, before hold repair, the port buffer of each such input becomes the HB delay cell that covers
+the miss, tried from the largest needed down while the input keeps 100 ps of setup slack at SS. One cell then serves
+as port buffer and hold delay (531 inputs in run 021).
+
+The tree builder leaves the clock gates with one to three buffer levels below them, so that whole groups of registers
+arrive apart while the registers of one leaf lie within a few ps. The flow balances clock units: the registers of one
+leaf buffer, the clock pins of one macro, or the registers behind one gate. Each unit earlier than the 97% quantile of
+the units' mean arrivals at SS gets one delay cell ahead of its leaf buffer or gate, the cell of a ladder of ten (17
+to 145 ps in place) whose delay, measured in place, is nearest its gap. A gate that would hold back the registers of
+its own leaf moves up onto the leaf's input. The tree stage balances on estimated wires in two passes, and the ECO
+stage resizes the cells on the extracted wires. The ``tck`` tree gets buffers at its root in the ECO stage, judged on
+the extracted wires, until its latest arrival is within 25 ps of ``core_clk``'s. Before the unit balance, on the
+routed layout of run 011, the ``core_clk`` skew was 43.4 ps and its latest arrival 336.8 ps at SS, both over the
+targets. The trunk from the clock pin to the region branches alone takes about 165 ps, and the gated branches spread
+by up to 35 ps among themselves.
 
 Three designs of the tree's top were then built on the placement of run 012 and routed (run 014 gives the table):
 one root at the pin feeding an H of two arms and four branches; one root per column of regions, each feeding an arm
@@ -449,6 +462,11 @@ its wire takes 40 to 46 ps, a gate 34 to 48 ps and a leaf 35 to 57 ps, and 11,00
 stages below the pin's 30 ps of wire, about 200 ps before any other wire. The smallest delay step, a BUFx4 of about
 45 ps, balances leaves to about 22 ps either way. The kept tree stays, and both targets stay open after these three
 attempts.
+
+The unit balance above is the fourth. On the trial layouts of run 020 the routed skew fell from 47.1 ps to 23.8 ps on
+one placement, and the latest arrival rose from 331.4 to 340.1 ps, since every early unit is brought up to the late
+ones. It leaves the unit means within about 20 ps, and the latest units, match-line gates with three levels below
+them, set the top. Release 1.4 reads 23.8 ps and 340.1 ps (run 021).
 
 Vt
 ~~
@@ -477,26 +495,26 @@ Sizes and margins
 figure                            planned or limit              measured
 ================================= ============================= ===========================
 ``ENTRIES``                       48 to 64 (64 planned)         52
-placed cells                      about 50,000                  55,716 after routing (run 019)
-  synthesized                                                   44,366
-  hold                                                          2,485
-  setup repair                                                  3,410
-  clock tree                                                    1,911
-  port buffers                                                  1,357
+placed cells                      about 50,000                  54,090 after routing (run 021)
+  synthesized                                                   44,519
+  hold                                                          1,079
+  setup repair                                                  3,457
+  clock tree                                                    1,915
+  port buffers (531 delay cells)                                1,357
   scan muxes and lockup latches                                 1,125
-  test-control trees                                            898
-  slew and fanout repair                                        164
-flops and chain length            16 chains within 10 flops     16 x 694 (run 019)
+  test-control trees                                            478
+  slew and fanout repair                                        160
+flops and chain length            16 chains within 10 flops     16 x 694 (run 021)
 core outline                      116 x 163 um                  114.264 x 159.840 um, fixed at RTL freeze
-utilization at the floorplan      52%                           52.06% (run 019)
+utilization at the floorplan      52%                           52.06% (run 021)
 drain latency, port to port       cycle 7 (limit 8)             cycle 7 (bench, every run)
-``core_clk`` skew                 20 ps                         33.7 ps (run 019)
-``core_clk`` insertion            200 ps                        324.6 ps (run 019)
+``core_clk`` skew                 20 ps                         23.8 ps (run 021)
+``core_clk`` insertion            200 ps                        340.1 ps (run 021)
 setup WNS after placement         +35 ps                        +58.2 ps (run 004)
-M6 use over the west column       950 wires, 50% of free tracks 1,067 nets, 58.8% (run 019)
-SLVT share                        28% or less                   7.8% (run 019)
-scan wirelength share             under 5%                      4.24% (run 019)
-static IR drop per rail           2.4% at workload power        VDD 1.88%, VSS 1.83% (run 019)
+M6 use over the west column       950 wires, 50% of free tracks 1,059 nets, 59.3% (run 021)
+SLVT share                        28% or less                   8.8% (run 021)
+scan wirelength share             under 5%                      4.20% (run 021)
+static IR drop per rail           2.4% at workload power        VDD 1.88%, VSS 1.83% (run 021)
 writes and lines per cycle        1.0 each                      1.0000 each (bench)
 ================================= ============================= ===========================
 

@@ -28,6 +28,8 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 017   global route, six trials     global routes  -2.9 ps    --       --         1 to 20    --    --
 018   GDS, whole sign-off          sign-off       +52.9 ps   0 ps     +16.1 ps   --         0     8,512
 019   GDS, whole sign-off          sign-off       +52.9 ps   0 ps     +11.6 ps   --         0     8,476
+020   GDS, sign-off stopped        flow (eco)     +26.8 ps   0 ps     +10.1 ps   --         --    --
+021   GDS, whole sign-off          sign-off       +46.4 ps   0 ps     +8.2 ps    --         0     8,404
 ===== ============================ ============== ========== ======== ========== ========== ===== ============
 
 * 001: first clock tree and global route (``001-cts-route-global.rst``).
@@ -56,3 +58,7 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
   (``018-clock-parting-scan-order-signoff.rst``).
 * 019: no hold padding beyond the margin at the ECO stage, the release 1.3 run from a clean clone
   (``019-eco-hold-margin-signoff.rst``).
+* 020: margin-only hold repair at every stage, input delay cells, test-control leaves of 32 and a clock balance by
+  units, six trials routed and judged with the own checks, and a release candidate stopped in sign-off
+  (``020-hold-repair-clock-unit-trials.rst``).
+* 021: the trials kept, the release 1.4 run from a clean clone (``021-release-1.4-signoff.rst``).
