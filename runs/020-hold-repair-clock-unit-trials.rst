@@ -18,8 +18,9 @@ Causes
 * Port inputs, 1,598 hold cells in run 019, the largest class. An input's least delay is 0 ps from the registers'
   mean clock arrival, and the register that captures it sees the edge late by its skew and the 5% derates. On
   ``in_data[247]`` at FF the reference register's early arrival was 144.6 ps and the capturing register's late
-  arrival 164.9 ps, so the path needed 29 ps of its own beside the port buffer and the enable mux. Hold repair left
-  the port buffer and added an HB cell behind the mux.
+  arrival 164.9 ps, so with the 8 ps uncertainty the path needed 29 ps of delay to meet hold and 39 ps to meet the
+  repair margin. The port buffer, which the repair had made an HB2 delay cell, and the enable mux gave 34 ps, and
+  the repair added an HB1 cell behind the mux.
 * Clock skew. With the same flow, a change of placement moved the routed ``core_clk`` skew from 35.3 ps (A) to
   47.1 ps (D). Grouped by unit (the registers of one leaf buffer, or all those behind one clock gate), the routed
   arrivals of D lay within 2.1 ps inside a leaf and 9.6 ps inside a gate's unit, but the unit means spread from
@@ -40,12 +41,14 @@ Changes tried
 * D: the leaves of the test-control trees take up to 32 scan-enable pins, the constraints' fanout limit, instead of
   16.
 * E, F: a clock unit balance at the tree stage and again at the ECO stage on the extracted wires. Each unit earlier
-  than the 97% quantile of the unit means gets one delay cell ahead of its leaf buffer or gate. E chose the cell by
-  light-load delays and stepped along the ladder while the error shrank. In place the ladder's order was wrong
-  (HB4xp67 RVT added 108 ps ahead of a leaf buffer against 73 ps on a light load, and HB2xp67 RVT more than
-  HB4xp67 SLVT), so the stepping stopped on the first cell and most units overshot by 15 to 24 ps. F measures each
-  cell's delay in place, on one leaf and on one gate, takes the nearest, and runs two passes, since a delay cell
-  unloads its leaf's parent net and speeds up the units balanced before it.
+  than the 97% quantile of the unit means gets one delay cell ahead of its leaf buffer or gate. E ordered its ladder
+  by light-load delays and stepped along it while the error shrank, which left the unit means at 297.7 to 331.7 ps
+  at the tree stage. In place the ladder's order was wrong (HB4xp67 RVT added 108 ps ahead of a leaf buffer against
+  73 ps on a light load, and HB2xp67 RVT more than HB4xp67 SLVT), so the stepping stopped early. A variant that
+  started from the cell nearest the light-load delay left most leaves of one branch 15 to 24 ps over the target at
+  the tree stage; it was not routed. F measures each cell's delay in place, on one leaf and on one gate, takes the
+  nearest, and runs two passes, since a delay cell unloads its leaf's parent net and speeds up the units balanced
+  before it.
 
 Results
 -------
@@ -69,9 +72,9 @@ F     C, D, unit balance measured         1,079      54,090   23.8      340.1   
   the extracted wires. All hold cells (``make hold_cells``) 1,644 against 2,985.
 * C: 514 port buffers replaced, 725 hold buffers at the tree stage. The setup figure is the path from ``rs_rsp_ready``
   to ``u_lookup.rs_req_ready``, whose capturing register is clocked 52 ps before the mean arrival. No replaced port
-  buffer lies on it; run 019 read the same path at +44.1 ps. Run 020 gave the same figures as trial C.
-* D: the scan-enable tree fell from 911 to 481 nets (898 to 478 buffers) with a worst slew of 155.7 ps at SS against
-  the 240 ps target. The new placement changed the clock tree, and its skew rose.
+  buffer lies on it; run 019's ECO stage read +44.1 ps as its worst. Run 020 gave the same figures as trial C.
+* D: the scan-enable tree fell from 911 to 481 nets (898 to 483 test-control buffers) with a worst slew of 155.7 ps
+  at SS against the 240 ps target. The new placement changed the clock tree, and its skew rose.
 * F: unit means at the tree stage from 267.5 to 328.0 ps before and from 308.9 to 331.2 ps after (5% to 95%: 311.9 to
   325.9 ps), 362 cells; at the ECO stage from 300.8 to 340.7 ps before and 319.8 to 340.7 ps after, 69 cells added
   and 330 resized. No gate had to move up onto its leaf's input. Hold at FF after the ECO repair read +9.2 ps, under
