@@ -11,3 +11,10 @@
 proc hook_hold_repair_options {stage} {
     return {-hold_missed_only}
 }
+
+# A layout script in a session of its own (the clock tree trim), at the caller's thread count:
+# laypnr reads no start-up file with -no_init, takes -threads, and leaves with -exit.
+proc hook_child_session {script log} {
+    set threads [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 1}]
+    exec [info nameofexecutable] -no_init -threads $threads -exit $script >& $log
+}

@@ -8,7 +8,7 @@ THREADS ?= 8
 # A layout script runs as $(PNR) SCRIPT.tcl: OpenROAD commands in batch, exiting at its end.
 # PNR_HOOKS gives the options that laypnr needs beyond OpenROAD's commands (tools/pnr_hooks.tcl).
 PNR_HOOKS = tools/pnr_hooks.tcl
-PNR = PNR_HOOKS=$(PNR_HOOKS) $(LAYPNR) -no_init -threads $(THREADS) -exit
+PNR = PNR_HOOKS=$(PNR_HOOKS) PNR_THREADS=$(THREADS) $(LAYPNR) -no_init -threads $(THREADS) -exit
 SIM = $(POPPY) sim
 
 # LIBRARIES
