@@ -259,3 +259,227 @@ proc balance_clock_units {stage} {
     puts $line
     return $line
 }
+
+# CLOCK TREE TRIM
+# The delay cells come in steps of 3 to 12 ps above a first step of 17 ps, so units within about
+# 8 ps of the target keep their gap, and units later than the target keep it too. The buffers of
+# the tree itself give finer steps: at SS a leaf buffer of twelve registers arrives 8 ps earlier
+# as BUFx6f than as BUFx12f (which loads its parent with a larger input), and 5 to 13 ps later
+# in LVT or RVT. A group is the registers on one net of the tree. The trim first gives every
+# buffer of the core_clk tree, and every delay cell, the size that makes its latest group below
+# earliest, from the root down; the latest group's mean arrival is then the target, the earliest
+# that the tree reaches. Each buffer then takes, from the root down, the size that brings the
+# mean arrival of its registers nearest the target without taking any group below it past the
+# target, so that a branch is slowed only as far as its latest group allows and the groups
+# below it are brought up to the target by their own buffers. Sizes are measured in place. No
+# size is taken that raises the slew at a buffer's loads above clock_trim_max_slew or above its
+# present slew, whichever is higher.
+
+proc clock_balance::tree_buffers {root_net} {
+    # {inst groups} for every buffer of the tree, root first, where groups holds the clock pins
+    # (as the timer's pins) of the registers of each net below the buffer that has registers on
+    # it. Every group of the tree is kept in all_groups.
+    variable all_groups {}
+    set buffers {}
+    set groups_of {}
+    set order {}
+    set pending [list [list $root_net {}]]
+    while {[llength $pending]} {
+        set pending [lassign $pending item]
+        lassign $item net owners
+        if {$net eq "NULL"} {
+            continue
+        }
+        set direct {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_gate $inst]} {
+                lappend pending [list [[$inst findITerm GCLK] getNet] $owners]
+            } elseif {[is_repeater $inst] || [regexp {^clock_macro_} [$inst getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend order $inst
+                    dict set groups_of $inst {}
+                    lappend pending [list $output [concat $owners [list $inst]]]
+                }
+            } else {
+                lappend direct [pin $iterm]
+            }
+        }
+        if {[llength $direct]} {
+            lappend all_groups $direct
+            foreach owner $owners {
+                dict lappend groups_of $owner $direct
+            }
+        }
+    }
+    foreach inst $order {
+        set groups [dict get $groups_of $inst]
+        if {[llength $groups]} {
+            lappend buffers [list $inst $groups]
+        }
+    }
+    return $buffers
+}
+
+proc clock_balance::load_slew {loads} {
+    set slew 0.0
+    foreach load $loads {
+        set value [get_property $load slew_max]
+        if {[string is double -strict $value]} {
+            set slew [expr {max($slew, $value)}]
+        }
+    }
+    return $slew
+}
+
+# The latest mean arrival of the groups, and the mean arrival of all their pins.
+proc clock_balance::group_arrivals {groups} {
+    set latest 0.0
+    set total 0.0
+    set count 0
+    foreach group $groups {
+        set sum 0.0
+        set n 0
+        foreach load $group {
+            set arrival [get_property $load arrival_max_rise]
+            if {[string is double -strict $arrival]} {
+                set sum [expr {$sum + $arrival}]
+                incr n
+            }
+        }
+        if {$n} {
+            set latest [expr {max($latest, $sum / $n)}]
+            set total [expr {$total + $sum}]
+            incr count $n
+        }
+    }
+    return [list $latest [expr {$count ? $total / $count : 0.0}]]
+}
+
+# The score of a buffer's present size: with no target, its latest group's arrival; with one,
+# any lateness of a group past the target first, then the distance of the mean from it.
+proc clock_balance::trim_score {groups target} {
+    lassign [group_arrivals $groups] latest mean
+    if {$target eq ""} {
+        return [list 0.0 $latest]
+    }
+    return [list [expr {max(0.0, $latest - $target)}] [expr {abs($mean - $target)}]]
+}
+
+proc clock_balance::better {score best} {
+    lassign $score over distance
+    lassign $best best_over best_distance
+    # Sizes within a tenth of a ps of the best are not worth a change.
+    if {$over < $best_over - 0.1} {
+        return 1
+    }
+    return [expr {$over <= $best_over + 0.1 && $distance < $best_distance - 0.1}]
+}
+
+# Sizes each buffer, root first, and returns the number of buffers that changed size.
+proc clock_balance::trim_pass {buffers target} {
+    global clock_trim_cells clock_balance_cells clock_trim_max_slew
+    set changed 0
+    foreach entry $buffers {
+        lassign $entry inst groups
+        set present [[$inst getMaster] getName]
+        if {[lsearch -exact $clock_trim_cells $present] >= 0} {
+            set sizes $clock_trim_cells
+        } elseif {[lsearch -exact $clock_balance_cells $present] >= 0} {
+            set sizes $clock_balance_cells
+        } else {
+            continue
+        }
+        set loads [lmap load [[[$inst findITerm Y] getNet] getITerms] {
+            expr {[$load isInputSignal] ? [pin $load] : [continue]}}]
+        set slew_limit [expr {max($clock_trim_max_slew, [load_slew $loads])}]
+        set best $present
+        set best_score [trim_score $groups $target]
+        foreach size $sizes {
+            if {$size eq $present} {
+                continue
+            }
+            replace_cell [$inst getName] $size
+            if {[load_slew $loads] > $slew_limit} {
+                continue
+            }
+            set score [trim_score $groups $target]
+            if {[better $score $best_score]} {
+                set best $size
+                set best_score $score
+            }
+        }
+        if {[[$inst getMaster] getName] ne $best} {
+            replace_cell [$inst getName] $best
+        }
+        if {$best ne $present} {
+            incr changed
+        }
+    }
+    return $changed
+}
+
+proc trim_clock_tree {stage} {
+    global block clock_trim_passes
+    set buffers [clock_balance::tree_buffers [[$block findBTerm core_clk] getNet]]
+    set start [clock seconds]
+    set fastest [clock_balance::trim_pass $buffers ""]
+    puts "clock trim $stage: sizes for speed in [expr {[clock seconds] - $start}] s"
+    set target [lindex [clock_balance::group_arrivals $clock_balance::all_groups] 0]
+    set changed 0
+    for {set pass 1} {$pass <= $clock_trim_passes} {incr pass} {
+        incr changed [clock_balance::trim_pass $buffers $target]
+        puts "clock trim $stage: pass $pass done at [expr {[clock seconds] - $start}] s"
+    }
+    set means [lsort -real [lmap group $clock_balance::all_groups {
+        lindex [clock_balance::group_arrivals [list $group]] 1}]]
+    set line [format "clock trim %s: %d buffers, %d sized for speed, then %d sized for a target of %.1f ps; %d register groups from %.1f to %.1f ps" \
+        $stage [llength $buffers] $fastest $changed $target [llength $means] [lindex $means 0] [lindex $means end]]
+    puts $line
+    return $line
+}
+
+# The trim tries some fifty thousand sizes. With the four modes at two corners loaded, the timer
+# took about 100 ms to answer for each, against under 1 ms with the functional mode at SS alone,
+# the corner and mode at which the tree is balanced. It therefore runs in a session of its own
+# (flow/clock_trim.tcl) on a copy of the database, with the same wires, and the sizes that it
+# chose are applied here.
+proc trim_clock_tree_apart {stage {spef ""}} {
+    global layout_dir flow_dir
+    set base $layout_dir/clock_trim_$stage
+    write_db $base.odb
+    set ::env(CLOCK_TRIM_STAGE) $stage
+    set ::env(CLOCK_TRIM_DB) $base.odb
+    set ::env(CLOCK_TRIM_SPEF) $spef
+    set ::env(CLOCK_TRIM_OUT) $base.tcl
+    file delete $base.tcl
+    hook_child_session $flow_dir/clock_trim.tcl $base.log
+    file delete $base.odb
+    set sizes [open $base.tcl]
+    set lines [split [read $sizes] "\n"]
+    close $sizes
+    if {[lindex $lines 0] ne "# clock trim $stage"} {
+        error "clock trim $stage: no sizes from $base.log"
+    }
+    set summary ""
+    set count 0
+    foreach line $lines {
+        if {[regexp {^# (clock trim .*buffers.*)$} $line -> summary]} {
+            continue
+        }
+        if {[llength $line] == 2} {
+            lassign $line name master
+            replace_cell $name $master
+            incr count
+        }
+    }
+    if {$summary eq ""} {
+        error "clock trim $stage: the sizes in $base.tcl end early"
+    }
+    puts $summary
+    return "$summary; $count buffers resized"
+}

@@ -266,6 +266,17 @@ set_mode [lindex $modes 0]
 source $flow_dir/clock_balance.tcl
 estimate_parasitics -placement
 balance_clock_units cts
+
+# CLOCK TREE TRIM
+# The tree's buffers are sized for a common arrival below the delay cells' steps, and the port
+# delays then count again from the registers' new mean arrival.
+trim_clock_tree_apart cts
+foreach mode $modes {
+    read_sdc -mode $mode $mode_sdc($mode)
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode [lindex $modes 0]
 detailed_placement
 
 # SCAN ORDER BY LEAF

@@ -55,22 +55,67 @@ proc report_slack {label} {
 set report [open $layout_dir/eco.rpt w]
 report_slack routed
 
-# REPAIR
-# Only the cells that the repairs add or resize move: every other cell is locked for the
-# legalization, and only the nets that changed are routed again.
+# CHANGES
+# The stage works in two rounds, the clock first and the data paths after, each routed and
+# extracted before the next. Only the cells that a round adds or resizes move: every other cell
+# is locked for the legalization, and only the nets that changed are routed again. The trim
+# resizes a thousand or so tree buffers; judged on the wires they had before, the hold repair of
+# the same round left misses of 7 ps at FF once they were routed again.
 set block [ord::get_db_block]
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+proc start_changes {} {
+    global block masters
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
 }
-global_route -start_incremental
+proc route_changes {label spef} {
+    global block masters report routing_layers route_seed layout_dir platform_dir modes mode_sdc
+    set locked {}
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            incr added
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr resized
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts $report "${label}_added_cells $added"
+    puts $report "${label}_resized_cells $resized"
+    global_route -end_incremental
+    lassign [split $routing_layers -] bottom_layer top_layer
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed $route_seed \
+        -output_drc $layout_dir/${label}_drc.rpt -verbose 1
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    # The port delays count from the registers' mean clock arrival on these wires.
+    foreach mode $modes {
+        read_sdc -mode $mode $mode_sdc($mode)
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [lindex $modes 0]
+}
+start_changes
 
 # CLOCK UNIT BALANCE
 # The units are balanced again on the extracted wires, mostly by resizing the delay cells of
-# the tree stage. The constraints are read again afterwards, since the port delays count from
-# the mean clock arrival.
+# the tree stage, and the tree's buffers are trimmed again for a common arrival. The constraints
+# are read again afterwards, since the port delays count from the mean clock arrival.
 source $flow_dir/clock_balance.tcl
 puts $report [balance_clock_units eco]
+puts $report [trim_clock_tree_apart eco $layout_dir/eco_routed.spef]
 foreach mode $modes {
     read_sdc -mode $mode $mode_sdc($mode)
     set_mode $mode
@@ -109,7 +154,11 @@ while {$gap > $tck_latency_gap && $delay_cells < 12} {
     set gap [expr {[latest_arrival core_clk] - [latest_arrival tck]}]
 }
 puts $report [format "tck_delay_cells %d tck_gap_ps %.1f" $delay_cells $gap]
+route_changes eco_clock $layout_dir/eco_clock.spef
+report_slack clock
 
+# REPAIR
+start_changes
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
 repair_timing -setup -setup_margin $setup_margin
 # The delay cells serve hold repair only. Freed earlier, they were taken as slew buffers on
@@ -122,38 +171,11 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}[hook_hold_repair_options eco]
 source $flow_dir/test_nets.tcl
 build_test_nets eco
-set locked {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-        incr added
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-        incr resized
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-puts $report "eco_added_cells $added"
-puts $report "eco_resized_cells $resized"
-global_route -end_incremental
-
-lassign [split $routing_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed $route_seed \
-    -output_drc $layout_dir/eco_drc.rpt -verbose 1
+route_changes eco $layout_dir/eco_repaired.spef
 
 write_db $layout_dir/10_eco.odb
 write_def $layout_dir/10_eco.def
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/eco_repaired.spef
-read_spef $layout_dir/eco_repaired.spef
 report_slack repaired
 check_test_nets eco
 close $report

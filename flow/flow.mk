@@ -62,7 +62,7 @@ gds: $(LAYOUT_DIR)/wcb.gds
 layout: gds
 
 $(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/6_place_detail.odb \
-    $(call layout_stamp,flow/cts.tcl flow/clock_balance.tcl flow/scan_leaf_order.tcl flow/scan_order.tcl flow/test_nets.tcl flow/settings.tcl \
+    $(call layout_stamp,flow/cts.tcl flow/clock_balance.tcl flow/clock_trim.tcl flow/scan_leaf_order.tcl flow/scan_order.tcl flow/test_nets.tcl flow/settings.tcl \
         $(PNR_HOOKS) $(LAYOUT_SDC))
 	$(call layout_stage,cts)
 
@@ -75,7 +75,7 @@ $(LAYOUT_DIR)/9_route_detail.odb: $(LAYOUT_DIR)/8_route_global.odb \
 	$(call layout_stage,route_detail)
 
 $(LAYOUT_DIR)/10_eco.odb: $(LAYOUT_DIR)/9_route_detail.odb \
-    $(call layout_stamp,flow/eco.tcl flow/clock_balance.tcl flow/test_nets.tcl flow/settings.tcl $(PNR_HOOKS) $(LAYOUT_SDC))
+    $(call layout_stamp,flow/eco.tcl flow/clock_balance.tcl flow/clock_trim.tcl flow/test_nets.tcl flow/settings.tcl $(PNR_HOOKS) $(LAYOUT_SDC))
 	$(call layout_stage,eco)
 
 # The final DEF and netlist are named after the design, for sign-off and the hand-off views.

@@ -176,6 +176,14 @@ set clock_balance_cells {BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L
 set clock_balance_quantile 0.97
 set clock_balance_tolerance 5.0   ;# ps
 set clock_balance_passes 2
+# Sizes that the tree's buffers may take in the trim after the balance (the delay cells keep to
+# their own list), the clock-pin slew at SS that no trim step may exceed unless a buffer's loads
+# were above it already, and the passes of the trim.
+set clock_trim_cells {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_R}
+set clock_trim_max_slew 50.0      ;# ps
+set clock_trim_passes 2
 set tck_latency_gap 25.0          ;# ps, core_clk's latest arrival over tck's
 set setup_margin 10               ;# ps, for the wires still to come
 set hold_margin 10                ;# ps
@@ -216,6 +224,11 @@ foreach vt {R L SL} {
 # hook procedure for it; these give none, and the file named by PNR_HOOKS replaces them.
 proc hook_hold_repair_options {stage} {
     return {}
+}
+# Runs a layout script in a session of its own, with the output and errors in a log; an error in
+# the script stops the caller.
+proc hook_child_session {script log} {
+    exec [info nameofexecutable] -exit $script >& $log
 }
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
     source [file join $project_dir $::env(PNR_HOOKS)]
