@@ -2,16 +2,16 @@ name,figure,value
 wcb,bench_cycles,4718
 wcb,bench_lines_per_cycle,1
 wcb,bench_writes_per_cycle,1
-wcb,cell_area_um2,8404.41
+wcb,cell_area_um2,8410.92
 wcb,core_area_um2,18264
 wcb,die_area_um2,19466.7
 wcb,excepted_endpoints,4068
 wcb,exceptions,17
-wcb,hold_slack_ns,0.008235
+wcb,hold_slack_ns,0.008736
 wcb,max_delays_ns,11.111
 wcb,period_ns,1.111
-wcb,power_mw,74.5049
-wcb,setup_slack_ns,0.046418
+wcb,power_mw,74.1244
+wcb,setup_slack_ns,0.045505
 wcb,synth_cells,44771
 wcb,timed_endpoints,107540
-wcb,wire_length_um,413086
+wcb,wire_length_um,414706
