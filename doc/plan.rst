@@ -369,8 +369,9 @@ so the crossing fits, with less room to spare than planned. The east column's bo
 cells stand and M1 to M4 are open to routing. Run 012 has the same M6 straps and reads up to 38 more crossing nets and
 1.9 points more M6 use, so the figures move a little from build to build. The release layout of run 015, with the
 test-control trees and the east straps, reads 1,078 nets and 54.7% of the free tracks over the west column, and
-run 016 1,068 nets and 54.2%, runs 018 and 019 1,067 nets and 54.1%, and run 021 1,059 nets and 53.7%.
-``runs/crossing_m6.png`` shows the M6 wires over both columns in run 021.
+run 016 1,068 nets and 54.2%, runs 018 and 019 1,067 nets and 54.1%, run 021 1,059 nets and 53.7%, and run 022
+1,076 nets and 54.6% (1,132 nets and 57.4% over the east column). ``runs/crossing_m6.png`` shows the M6 wires over
+both columns in run 022.
 
 Three trials against the crossing were judged at global route on run 015's netlist (run 017): cells moved to the side
 of the columns where their connections are, registers moved after global placement, and the east column's write path
@@ -466,7 +467,24 @@ attempts.
 The unit balance above is the fourth. On the trial layouts of run 020 the routed skew fell from 47.1 ps to 23.8 ps on
 one placement, and the latest arrival rose from 331.4 to 340.1 ps, since every early unit is brought up to the late
 ones. It leaves the unit means within about 20 ps, and the latest units, match-line gates with three levels below
-them, set the top. Release 1.4 reads 23.8 ps and 340.1 ps (run 021).
+them, set the top. Release 1.4 read 23.8 ps and 340.1 ps (run 021).
+
+A trim of the tree's buffers by size follows the unit balance at the tree and ECO stages. The delay cells step by 3
+to 12 ps above a first step of 17 ps, so a unit within about 8 ps of the target kept its gap, and a late unit could
+not be brought earlier at all. A tree buffer's size moves its registers by finer steps both ways: at SS a leaf
+buffer of twelve registers arrives 8 ps earlier as BUFx6f than as BUFx12f, whose larger input also loads its
+parent, and 3 to 13 ps later as BUFx16f, BUFx24 or in LVT and RVT. A group is the registers on one net of the tree.
+The trim first sizes every tree buffer and delay cell, from the root down, for the earliest arrival of its latest
+group; the latest group's mean arrival is then the target, the earliest that the tree reaches. Each buffer then
+takes, from the root down, the size that brings its registers' mean arrival nearest the target without taking any
+group below it past the target, so that a branch is slowed only as far as its latest group allows. Sizes are
+measured in place, at SS in ``func``, in a layout session of its own (the timer answers in under 1 ms there,
+against about 100 ms with the four modes at two corners), and no size may raise a clock pin's slew above 50 ps at
+SS or above its present slew. At the ECO stage the clock changes are routed and extracted before the data repairs,
+since hold repaired on the old wires read -1.8 ps at FF once the resized buffers were routed again. Release 1.5
+reads 15.3 ps of skew, under the 20 ps target, and a latest arrival of 309.5 ps (run 022). The latest arrival
+stays open: with every buffer at its fastest size the latest group arrives at about 300 ps at SS, through the
+five to six cell stages that the three designs of the top could not remove.
 
 Vt
 ~~
@@ -475,7 +493,10 @@ Flops and port buffers are RVT. Synthesis maps to RVT and LVT, and repair after 
 critical paths. SLVT is held to 28% of placed cells or less, checked after each repair. The clock tree was planned in
 RVT, but the tree builder takes SLVT buffers and gates where they are faster (about 1,400 of its 1,700 cells in run
 012). An all-RVT tree added about 45 ps of insertion and cost about 20 ps of setup at SS in run 014's trials, so the
-builder keeps its choice, inside the SLVT share.
+builder keeps its choice, inside the SLVT share. The trim then gives the tree buffers that it slows LVT or RVT sizes
+where those are nearest the target: in run 022, 353 of the tree's cells are LVT and 277 RVT. A trial with SLVT sizes
+alone left the skew at 20.3 ps (run record 022). Since LVT and RVT scale otherwise than SLVT between the corners, the
+registers' arrivals spread over 33.3 ps at FF in run 022 against 28.4 ps in run 021; hold repair at FF covers it.
 
 Integration notes
 -----------------
@@ -495,26 +516,26 @@ Sizes and margins
 figure                            planned or limit              measured
 ================================= ============================= ===========================
 ``ENTRIES``                       48 to 64 (64 planned)         52
-placed cells                      about 50,000                  54,090 after routing (run 021)
-  synthesized                                                   44,519
-  hold                                                          1,079
-  setup repair                                                  3,457
-  clock tree                                                    1,915
-  port buffers (531 delay cells)                                1,357
+placed cells                      about 50,000                  54,400 after routing (run 022)
+  synthesized                                                   44,463
+  hold                                                          1,098
+  setup repair                                                  3,857
+  clock tree                                                    1,872
+  port buffers (522 delay cells)                                1,357
   scan muxes and lockup latches                                 1,125
-  test-control trees                                            478
-  slew and fanout repair                                        160
-flops and chain length            16 chains within 10 flops     16 x 694 (run 021)
+  test-control trees                                            475
+  slew and fanout repair                                        153
+flops and chain length            16 chains within 10 flops     16 x 694 (run 022)
 core outline                      116 x 163 um                  114.264 x 159.840 um, fixed at RTL freeze
-utilization at the floorplan      52%                           52.06% (run 021)
+utilization at the floorplan      52%                           52.06% (run 022)
 drain latency, port to port       cycle 7 (limit 8)             cycle 7 (bench, every run)
-``core_clk`` skew                 20 ps                         23.8 ps (run 021)
-``core_clk`` insertion            200 ps                        340.1 ps (run 021)
+``core_clk`` skew                 20 ps                         15.3 ps (run 022)
+``core_clk`` insertion            200 ps                        309.5 ps (run 022)
 setup WNS after placement         +35 ps                        +58.2 ps (run 004)
-M6 use over the west column       950 wires, 50% of free tracks 1,059 nets, 59.3% (run 021)
-SLVT share                        28% or less                   8.8% (run 021)
-scan wirelength share             under 5%                      4.20% (run 021)
-static IR drop per rail           2.4% at workload power        VDD 1.88%, VSS 1.83% (run 021)
+M6 use over the west column       950 wires, 50% of free tracks 1,076 nets, 59.5% (run 022)
+SLVT share                        28% or less                   6.8% (run 022)
+scan wirelength share             under 5%                      4.20% (run 022)
+static IR drop per rail           2.4% at workload power        VDD 1.88%, VSS 1.82% (run 022)
 writes and lines per cycle        1.0 each                      1.0000 each (bench)
 ================================= ============================= ===========================
 
