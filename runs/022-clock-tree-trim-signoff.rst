@@ -36,7 +36,8 @@ BUFx12f, RVT          +12.8 to +14.0 ps
 ===================== =====================================
 
 The smaller sizes are faster on these loads because the BUFx12f's larger input also loads its parent. A clock gate's
-size moved its unit by 1 ps at most, and the gate in LVT or RVT by +4 and +11 ps.
+size moved its unit by 1.1 ps at most, and the gate in LVT or RVT by +3.6 to +4.3 and +9.8 to +11.8 ps (four
+gates).
 
 The trim
 --------
