@@ -265,23 +265,29 @@ proc balance_clock_units {stage} {
 # 8 ps of the target keep their gap, and units later than the target keep it too. The buffers of
 # the tree itself give finer steps: at SS a leaf buffer of twelve registers arrives 8 ps earlier
 # as BUFx6f than as BUFx12f (which loads its parent with a larger input), and 5 to 13 ps later
-# in LVT or RVT. A group is the registers on one net of the tree. The trim first gives every
-# buffer of the core_clk tree, and every delay cell, the size that makes its latest group below
-# earliest, from the root down; the latest group's mean arrival is then the target, the earliest
-# that the tree reaches. Each buffer then takes, from the root down, the size that brings the
-# mean arrival of its registers nearest the target without taking any group below it past the
-# target, so that a branch is slowed only as far as its latest group allows and the groups
-# below it are brought up to the target by their own buffers. Sizes are measured in place. No
-# size is taken that raises the slew at a buffer's loads above clock_trim_max_slew or above its
-# present slew, whichever is higher.
+# in LVT or RVT; BUFx4, BUFx8 and BUFx12 in RVT arrive up to 16 ps later again, and a clock
+# gate's size and threshold move all its registers. A group is the registers on one net of the
+# tree. The trim works in two phases. For speed, every buffer, gate and delay cell of the core_clk
+# tree takes the size that makes its latest group earliest, from the root down. The unit balance
+# runs between the two phases, on those sizes. Toward the target, the latest group's mean
+# arrival, each buffer and gate then takes, from the root down, the size that brings the mean
+# arrival of its registers nearest the target without taking any group past it, neither below
+# the cell nor below the cell that drives it, whose other loads a new input load moves too: a
+# branch is slowed only as far as its latest group allows, and the groups below it are brought
+# up to the target by their own cells. Sizes are measured in place. No size is taken that raises
+# the slew at a cell's loads above clock_trim_max_slew or above its present slew, whichever is
+# higher.
 
 proc clock_balance::tree_buffers {root_net} {
-    # {inst groups} for every buffer of the tree, root first, where groups holds the clock pins
-    # (as the timer's pins) of the registers of each net below the buffer that has registers on
-    # it. Every group of the tree is kept in all_groups.
+    # {inst groups siblings} for every buffer and clock gate of the tree, root first, where groups
+    # holds the clock pins (as the timer's pins) of the registers of each net below the cell that
+    # has registers on it, and siblings the groups below the cell that drives it, whose arrivals
+    # a new size moves through the load that it puts on that cell. Every group of the tree is
+    # kept in all_groups.
     variable all_groups {}
     set buffers {}
     set groups_of {}
+    set parent_of {}
     set order {}
     set pending [list [list $root_net {}]]
     while {[llength $pending]} {
@@ -297,16 +303,18 @@ proc clock_balance::tree_buffers {root_net} {
             }
             set inst [$iterm getInst]
             if {[is_gate $inst]} {
-                lappend pending [list [[$inst findITerm GCLK] getNet] $owners]
+                set output [[$inst findITerm GCLK] getNet]
             } elseif {[is_repeater $inst] || [regexp {^clock_macro_} [$inst getName]]} {
                 set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL"} {
-                    lappend order $inst
-                    dict set groups_of $inst {}
-                    lappend pending [list $output [concat $owners [list $inst]]]
-                }
             } else {
                 lappend direct [pin $iterm]
+                continue
+            }
+            if {$output ne "NULL"} {
+                lappend order $inst
+                dict set groups_of $inst {}
+                dict set parent_of $inst [lindex $owners end]
+                lappend pending [list $output [concat $owners [list $inst]]]
             }
         }
         if {[llength $direct]} {
@@ -319,7 +327,9 @@ proc clock_balance::tree_buffers {root_net} {
     foreach inst $order {
         set groups [dict get $groups_of $inst]
         if {[llength $groups]} {
-            lappend buffers [list $inst $groups]
+            set parent [dict get $parent_of $inst]
+            set siblings [expr {$parent eq "" ? $all_groups : [dict get $groups_of $parent]}]
+            lappend buffers [list $inst $groups $siblings]
         }
     }
     return $buffers
@@ -362,11 +372,15 @@ proc clock_balance::group_arrivals {groups} {
 
 # The score of a buffer's present size: with no target, its latest group's arrival; with one,
 # any lateness of a group past the target first, then the distance of the mean from it.
-proc clock_balance::trim_score {groups target} {
+# The score of a cell's present size: with no target, its latest group's arrival; with one,
+# any lateness past the target of a group below the cell or below the cell that drives it first,
+# then the distance of the mean of the cell's own registers from the target.
+proc clock_balance::trim_score {groups siblings target} {
     lassign [group_arrivals $groups] latest mean
     if {$target eq ""} {
         return [list 0.0 $latest]
     }
+    set latest [lindex [group_arrivals $siblings] 0]
     return [list [expr {max(0.0, $latest - $target)}] [expr {abs($mean - $target)}]]
 }
 
@@ -382,23 +396,27 @@ proc clock_balance::better {score best} {
 
 # Sizes each buffer, root first, and returns the number of buffers that changed size.
 proc clock_balance::trim_pass {buffers target} {
-    global clock_trim_cells clock_balance_cells clock_trim_max_slew
+    global clock_trim_cells clock_trim_gates clock_balance_cells clock_trim_max_slew
     set changed 0
     foreach entry $buffers {
-        lassign $entry inst groups
+        lassign $entry inst groups siblings
         set present [[$inst getMaster] getName]
+        set output [$inst findITerm Y]
         if {[lsearch -exact $clock_trim_cells $present] >= 0} {
             set sizes $clock_trim_cells
         } elseif {[lsearch -exact $clock_balance_cells $present] >= 0} {
             set sizes $clock_balance_cells
+        } elseif {[lsearch -exact $clock_trim_gates $present] >= 0} {
+            set sizes $clock_trim_gates
+            set output [$inst findITerm GCLK]
         } else {
             continue
         }
-        set loads [lmap load [[[$inst findITerm Y] getNet] getITerms] {
+        set loads [lmap load [[$output getNet] getITerms] {
             expr {[$load isInputSignal] ? [pin $load] : [continue]}}]
         set slew_limit [expr {max($clock_trim_max_slew, [load_slew $loads])}]
         set best $present
-        set best_score [trim_score $groups $target]
+        set best_score [trim_score $groups $siblings $target]
         foreach size $sizes {
             if {$size eq $present} {
                 continue
@@ -407,7 +425,7 @@ proc clock_balance::trim_pass {buffers target} {
             if {[load_slew $loads] > $slew_limit} {
                 continue
             }
-            set score [trim_score $groups $target]
+            set score [trim_score $groups $siblings $target]
             if {[better $score $best_score]} {
                 set best $size
                 set best_score $score
@@ -423,22 +441,29 @@ proc clock_balance::trim_pass {buffers target} {
     return $changed
 }
 
-proc trim_clock_tree {stage} {
+# The phases are "speed" (every buffer and delay cell sized for speed alone), "target" (the
+# passes toward the latest group's present mean arrival) or "both".
+proc trim_clock_tree {stage {phases both}} {
     global block clock_trim_passes
     set buffers [clock_balance::tree_buffers [[$block findBTerm core_clk] getNet]]
     set start [clock seconds]
-    set fastest [clock_balance::trim_pass $buffers ""]
-    puts "clock trim $stage: sizes for speed in [expr {[clock seconds] - $start}] s"
+    set fastest 0
+    if {$phases in {speed both}} {
+        set fastest [clock_balance::trim_pass $buffers ""]
+        puts "clock trim $stage: sizes for speed in [expr {[clock seconds] - $start}] s"
+    }
     set target [lindex [clock_balance::group_arrivals $clock_balance::all_groups] 0]
     set changed 0
-    for {set pass 1} {$pass <= $clock_trim_passes} {incr pass} {
-        incr changed [clock_balance::trim_pass $buffers $target]
-        puts "clock trim $stage: pass $pass done at [expr {[clock seconds] - $start}] s"
+    if {$phases in {target both}} {
+        for {set pass 1} {$pass <= $clock_trim_passes} {incr pass} {
+            incr changed [clock_balance::trim_pass $buffers $target]
+            puts "clock trim $stage: pass $pass done at [expr {[clock seconds] - $start}] s"
+        }
     }
     set means [lsort -real [lmap group $clock_balance::all_groups {
         lindex [clock_balance::group_arrivals [list $group]] 1}]]
-    set line [format "clock trim %s: %d buffers, %d sized for speed, then %d sized for a target of %.1f ps; %d register groups from %.1f to %.1f ps" \
-        $stage [llength $buffers] $fastest $changed $target [llength $means] [lindex $means 0] [lindex $means end]]
+    set line [format "clock trim %s %s: %d buffers, %d sized for speed, then %d sized for a target of %.1f ps; %d register groups from %.1f to %.1f ps" \
+        $stage $phases [llength $buffers] $fastest $changed $target [llength $means] [lindex $means 0] [lindex $means end]]
     puts $line
     return $line
 }
@@ -448,14 +473,15 @@ proc trim_clock_tree {stage} {
 # the corner and mode at which the tree is balanced. It therefore runs in a session of its own
 # (flow/clock_trim.tcl) on a copy of the database, with the same wires, and the sizes that it
 # chose are applied here.
-proc trim_clock_tree_apart {stage {spef ""}} {
+proc trim_clock_tree_apart {stage {spef ""} {phases both}} {
     global layout_dir flow_dir
-    set base $layout_dir/clock_trim_$stage
+    set base $layout_dir/clock_trim_${stage}_$phases
     write_db $base.odb
     set ::env(CLOCK_TRIM_STAGE) $stage
     set ::env(CLOCK_TRIM_DB) $base.odb
     set ::env(CLOCK_TRIM_SPEF) $spef
     set ::env(CLOCK_TRIM_OUT) $base.tcl
+    set ::env(CLOCK_TRIM_PHASES) $phases
     file delete $base.tcl
     hook_child_session $flow_dir/clock_trim.tcl $base.log
     file delete $base.odb

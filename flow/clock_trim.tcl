@@ -1,8 +1,9 @@
 # CLOCK TREE TRIM, a session of its own
 # Reads a copy of the layout at the tree or ECO stage with the functional constraints at SS alone,
 # the wires estimated from placement or read from the given extraction, sizes the core_clk tree's
-# buffers (trim_clock_tree in flow/clock_balance.tcl) and writes the sizes that changed, one
-# "instance master" line each, between a header and a summary line.
+# buffers and gates in the phase or phases named by CLOCK_TRIM_PHASES (trim_clock_tree in
+# flow/clock_balance.tcl) and writes the sizes that changed, one "instance master" line each,
+# between a header and a summary line.
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 foreach name {CLOCK_TRIM_STAGE CLOCK_TRIM_DB CLOCK_TRIM_SPEF CLOCK_TRIM_OUT} {
     if {![info exists ::env($name)]} {
@@ -33,7 +34,8 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 source $flow_dir/clock_balance.tcl
-set summary [trim_clock_tree $stage]
+set phases [expr {[info exists ::env(CLOCK_TRIM_PHASES)] ? $::env(CLOCK_TRIM_PHASES) : "both"}]
+set summary [trim_clock_tree $stage $phases]
 
 set out [open $::env(CLOCK_TRIM_OUT) w]
 puts $out "# clock trim $stage"

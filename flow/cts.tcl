@@ -187,6 +187,73 @@ clock_tree_synthesis {*}$tree_options -clk_nets [list [$root_net getName]]
 set tck_net [[$block findBTerm tck] getNet]
 clock_tree_synthesis {*}$tree_options -clk_nets [list [$tck_net getName]]
 
+# STAGES WITH ONE LOAD
+# The builder runs once for each gate, each branch and the root, and each run starts from a
+# root buffer of its own: a gate, a branch buffer or the root then drives one buffer beside it
+# or at the middle of its sinks, which drives the rest. Each such buffer is a stage of 15 to
+# 35 ps at SS that splits no load. With every buffer at its fastest size and its delay cells
+# taken out, the tree of run 022 brought its latest registers in at 287.7 ps, and at 247.9 ps
+# with 306 such buffers taken out too (the tree stage's placement, estimated wires, a probe
+# script outside the flow). A core_clk buffer whose input net has no other
+# load and is driven by a buffer or gate of the tree is taken out, and its loads move to its
+# input net; where it is a branch buffer, the buffer that drives it is taken out instead.
+proc single_load_stages {root_net} {
+    global block
+    set removed 0
+    set pending [list $root_net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set driver [driver_of $net]
+        set driver_inst [expr {$driver eq "" ? "" : [$driver getInst]}]
+        if {[llength $loads] == 1 && $driver_inst ne ""} {
+            set load_inst [[lindex $loads 0] getInst]
+            set load_master [[$load_inst getMaster] getName]
+            set driver_master [[$driver_inst getMaster] getName]
+            if {[string match BUF* $load_master] && ([string match BUF* $driver_master] ||
+                    [[$driver_inst getMaster] findMTerm GCLK] ne "NULL")} {
+                set victim $load_inst
+                if {[regexp {^clock_branch_} [$load_inst getName]] && [string match BUF* $driver_master] &&
+                        ![regexp {^clock_(root|branch)} [$driver_inst getName]]} {
+                    set victim $driver_inst
+                }
+                set input [[$victim findITerm A] getNet]
+                set output [[$victim findITerm Y] getNet]
+                foreach iterm [$output getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm disconnect
+                        $iterm connect $input
+                    }
+                }
+                odb::dbInst_destroy $victim
+                odb::dbNet_destroy $output
+                incr removed
+                if {$victim eq $load_inst} {
+                    # The net now holds the removed buffer's loads; look at it again.
+                    set pending [linsert $pending 0 $input]
+                } else {
+                    # The branch buffer hangs where its driver did; go on below it.
+                    lappend pending [[$load_inst findITerm Y] getNet]
+                }
+                continue
+            }
+        }
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    return $removed
+}
+puts "core_clk tree: [single_load_stages $clock_net] buffers with one load taken out"
+
 # MACROS ON THE REGISTER TREE
 # Each macro's two clock pins get a buffer of their own beside the leaf buffer nearest to them,
 # on that buffer's input, so that the macro is clocked with the flops of its leaf.
@@ -262,15 +329,19 @@ foreach mode $modes {
 set_mode [lindex $modes 0]
 
 # CLOCK UNIT BALANCE
-# Judged here on estimated wires, and again at the ECO stage on the extracted ones.
+# Judged here on estimated wires, and again at the ECO stage on the extracted ones. The tree's
+# buffers and gates are first sized for speed alone, so that the delay cells are chosen for the
+# tree that the trim starts from: chosen on the builder's sizes, the delay cells of units that
+# the trim then made early put some units 24 ps past the others.
 source $flow_dir/clock_balance.tcl
 estimate_parasitics -placement
+trim_clock_tree_apart cts "" speed
 balance_clock_units cts
 
 # CLOCK TREE TRIM
 # The tree's buffers are sized for a common arrival below the delay cells' steps, and the port
 # delays then count again from the registers' new mean arrival.
-trim_clock_tree_apart cts
+trim_clock_tree_apart cts "" target
 foreach mode $modes {
     read_sdc -mode $mode $mode_sdc($mode)
     set_mode $mode

@@ -110,12 +110,14 @@ proc route_changes {label spef} {
 start_changes
 
 # CLOCK UNIT BALANCE
-# The units are balanced again on the extracted wires, mostly by resizing the delay cells of
-# the tree stage, and the tree's buffers are trimmed again for a common arrival. The constraints
-# are read again afterwards, since the port delays count from the mean clock arrival.
+# On the extracted wires the tree's buffers and gates are sized for speed again, the units are
+# balanced again, mostly by resizing the delay cells of the tree stage, and the tree is trimmed
+# again for a common arrival. The constraints are read again afterwards, since the port delays
+# count from the mean clock arrival.
 source $flow_dir/clock_balance.tcl
+puts $report [trim_clock_tree_apart eco $layout_dir/eco_routed.spef speed]
 puts $report [balance_clock_units eco]
-puts $report [trim_clock_tree_apart eco $layout_dir/eco_routed.spef]
+puts $report [trim_clock_tree_apart eco $layout_dir/eco_routed.spef target]
 foreach mode $modes {
     read_sdc -mode $mode $mode_sdc($mode)
     set_mode $mode

@@ -176,12 +176,18 @@ set clock_balance_cells {BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L
 set clock_balance_quantile 0.97
 set clock_balance_tolerance 5.0   ;# ps
 set clock_balance_passes 2
-# Sizes that the tree's buffers may take in the trim after the balance (the delay cells keep to
-# their own list), the clock-pin slew at SS that no trim step may exceed unless a buffer's loads
-# were above it already, and the passes of the trim.
+# Sizes that the tree's buffers and clock gates may take in the trim (the delay cells keep to
+# their own list), the clock-pin slew at SS that no trim step may exceed unless a cell's loads
+# were above it already, and the passes of the trim toward its target.
 set clock_trim_cells {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-    BUFx12f_ASAP7_75t_R}
+    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+    BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx4_ASAP7_75t_R
+    BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R
+    BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_trim_gates {ICGx2p67DC_ASAP7_75t_SL ICGx4DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL
+    ICGx8DC_ASAP7_75t_SL ICGx2p67DC_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
+    ICGx8DC_ASAP7_75t_L ICGx2p67DC_ASAP7_75t_R ICGx4DC_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R
+    ICGx8DC_ASAP7_75t_R}
 set clock_trim_max_slew 50.0      ;# ps
 set clock_trim_passes 2
 set tck_latency_gap 25.0          ;# ps, core_clk's latest arrival over tck's
