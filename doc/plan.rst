@@ -369,9 +369,9 @@ so the crossing fits, with less room to spare than planned. The east column's bo
 cells stand and M1 to M4 are open to routing. Run 012 has the same M6 straps and reads up to 38 more crossing nets and
 1.9 points more M6 use, so the figures move a little from build to build. The release layout of run 015, with the
 test-control trees and the east straps, reads 1,078 nets and 54.7% of the free tracks over the west column, and
-run 016 1,068 nets and 54.2%, runs 018 and 019 1,067 nets and 54.1%, run 021 1,059 nets and 53.7%, and run 022
-1,076 nets and 54.6% (1,132 nets and 57.4% over the east column). ``runs/crossing_m6.png`` shows the M6 wires over
-both columns in run 022.
+run 016 1,068 nets and 54.2%, runs 018 and 019 1,067 nets and 54.1%, run 021 1,059 nets and 53.7%, run 022
+1,076 nets and 54.6%, and run 023 1,056 nets and 53.5% (1,098 nets and 55.7% over the east column).
+``runs/crossing_m6.png`` shows the M6 wires over both columns in run 023.
 
 Three trials against the crossing were judged at global route on run 015's netlist (run 017): cells moved to the side
 of the columns where their connections are, registers moved after global placement, and the east column's write path
@@ -482,9 +482,22 @@ measured in place, at SS in ``func``, in a layout session of its own (the timer 
 against about 100 ms with the four modes at two corners), and no size may raise a clock pin's slew above 50 ps at
 SS or above its present slew. At the ECO stage the clock changes are routed and extracted before the data repairs,
 since hold repaired on the old wires read -1.8 ps at FF once the resized buffers were routed again. Release 1.5
-reads 15.3 ps of skew, under the 20 ps target, and a latest arrival of 309.5 ps (run 022). The latest arrival
-stays open: with every buffer at its fastest size the latest group arrives at about 300 ps at SS, through the
-five to six cell stages that the three designs of the top could not remove.
+reads 15.3 ps of skew, under the 20 ps target, and a latest arrival of 309.5 ps (run 022). With every buffer at
+its fastest size the latest group arrived at about 300 ps at SS, through twelve cell stages.
+
+Four of those twelve stages drove one load each. The builder runs once for each gate, each branch and the root, and
+each run starts from a root buffer of its own, so a gate, a branch buffer or the root drove one buffer, which drove
+the rest. After the builder, a ``core_clk`` buffer whose input net has no other load and whose driver is a buffer or
+gate of the tree is taken out and its loads move to its input net (267 buffers in run 023; where the buffer is a
+region branch buffer, the builder's buffer ahead of it goes instead). The trim now works in two phases around the
+unit balance: every buffer, gate and delay cell is sized for speed, the balance chooses its delay cells on those
+sizes, and the trim then sizes toward the latest group's mean arrival. It sizes the clock gates as well
+(``ICGx2p67DC`` to ``ICGx8DC`` in SLVT, LVT and RVT), chooses among 22 buffer sizes from ``BUFx4`` to ``BUFx24`` in
+the three thresholds, and refuses a size that takes a group past the target below the driving cell, whose other
+loads a new input load moves too. Release 1.6 reads 13.2 ps of skew and a latest arrival of 247.1 ps at SS, from
+309.5 ps (run 023; run record 023 gives four trials). The latest arrival stays open: with every buffer and gate at
+its fastest size the latest group arrives at 241.7 ps, through about 35 ps of trunk wire from the root at the pin
+to the region branch buffers and six to seven cell stages of 20 to 40 ps each below it.
 
 Vt
 ~~
@@ -494,9 +507,10 @@ critical paths. SLVT is held to 28% of placed cells or less, checked after each 
 RVT, but the tree builder takes SLVT buffers and gates where they are faster (about 1,400 of its 1,700 cells in run
 012). An all-RVT tree added about 45 ps of insertion and cost about 20 ps of setup at SS in run 014's trials, so the
 builder keeps its choice, inside the SLVT share. The trim then gives the tree buffers that it slows LVT or RVT sizes
-where those are nearest the target: in run 022, 353 of the tree's cells are LVT and 277 RVT. A trial with SLVT sizes
-alone left the skew at 20.3 ps (run record 022). Since LVT and RVT scale otherwise than SLVT between the corners, the
-registers' arrivals spread over 33.3 ps at FF in run 022 against 28.4 ps in run 021; hold repair at FF covers it.
+where those are nearest the target: in run 023, 530 of the tree's 1,789 buffers, delay cells and gates are LVT and
+211 RVT (353 and 277 of 2,016 in run 022). A trial with SLVT sizes alone left the skew at 20.3 ps (run record 022).
+Since LVT and RVT scale otherwise than SLVT between the corners, the registers' arrivals spread over 28.4 ps at FF
+in run 023 (33.3 ps in run 022, 28.4 ps in run 021); hold repair at FF covers it.
 
 Integration notes
 -----------------
@@ -516,26 +530,26 @@ Sizes and margins
 figure                            planned or limit              measured
 ================================= ============================= ===========================
 ``ENTRIES``                       48 to 64 (64 planned)         52
-placed cells                      about 50,000                  54,400 after routing (run 022)
-  synthesized                                                   44,463
-  hold                                                          1,098
-  setup repair                                                  3,857
-  clock tree                                                    1,872
-  port buffers (522 delay cells)                                1,357
+placed cells                      about 50,000                  54,197 after routing (run 023)
+  synthesized                                                   44,616
+  hold                                                          1,118
+  setup repair                                                  3,677
+  clock tree                                                    1,644
+  port buffers (517 delay cells)                                1,357
   scan muxes and lockup latches                                 1,125
-  test-control trees                                            475
-  slew and fanout repair                                        153
-flops and chain length            16 chains within 10 flops     16 x 694 (run 022)
+  test-control trees                                            483
+  slew and fanout repair                                        177
+flops and chain length            16 chains within 10 flops     16 x 694 (run 023)
 core outline                      116 x 163 um                  114.264 x 159.840 um, fixed at RTL freeze
-utilization at the floorplan      52%                           52.06% (run 022)
+utilization at the floorplan      52%                           52.06% (run 023)
 drain latency, port to port       cycle 7 (limit 8)             cycle 7 (bench, every run)
-``core_clk`` skew                 20 ps                         15.3 ps (run 022)
-``core_clk`` insertion            200 ps                        309.5 ps (run 022)
+``core_clk`` skew                 20 ps                         13.2 ps (run 023)
+``core_clk`` insertion            200 ps                        247.1 ps (run 023)
 setup WNS after placement         +35 ps                        +58.2 ps (run 004)
-M6 use over the west column       950 wires, 50% of free tracks 1,076 nets, 59.5% (run 022)
-SLVT share                        28% or less                   6.8% (run 022)
-scan wirelength share             under 5%                      4.20% (run 022)
-static IR drop per rail           2.4% at workload power        VDD 1.88%, VSS 1.82% (run 022)
+M6 use over the west column       950 wires, 50% of free tracks 1,056 nets, 59.0% (run 023)
+SLVT share                        28% or less                   4.7% (run 023)
+scan wirelength share             under 5%                      4.26% (run 023)
+static IR drop per rail           2.4% at workload power        VDD 1.86%, VSS 1.81% (run 023)
 writes and lines per cycle        1.0 each                      1.0000 each (bench)
 ================================= ============================= ===========================
 

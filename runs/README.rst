@@ -31,6 +31,7 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 020   GDS, sign-off stopped        flow (eco)     +26.8 ps   0 ps     +10.1 ps   --         --    --
 021   GDS, whole sign-off          sign-off       +46.4 ps   0 ps     +8.2 ps    --         0     8,404
 022   GDS, whole sign-off          sign-off       +45.5 ps   0 ps     +8.7 ps    --         0     8,411
+023   GDS, whole sign-off          sign-off       +41.5 ps   0 ps     +9.0 ps    --         0     8,303
 ===== ============================ ============== ========== ======== ========== ========== ===== ============
 
 * 001: first clock tree and global route (``001-cts-route-global.rst``).
@@ -65,3 +66,5 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 * 021: the trials kept, the release 1.4 run from a clean clone (``021-release-1.4-signoff.rst``).
 * 022: the clock tree's buffers trimmed by size after the unit balance, two trials on run 021's placement, and the
   release 1.5 run from a clean clone (``022-clock-tree-trim-signoff.rst``).
+* 023: the clock tree without the builder's single-load stages, sized for speed before the unit balance, four
+  trials on run 022's placement, and the release 1.6 run from a clean clone (``023-clock-tree-stages-signoff.rst``).
