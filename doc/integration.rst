@@ -27,7 +27,7 @@ core       114.264      159.840      18,264.0
 die        118.584      164.160      19,466.7
 ========== ============ ============ ============
 
-We counted the pins by edge and layer in the routed DEF of run 011 (``build/layout/wcb.def``). The counts agree with
+The pins were counted by edge and layer in the routed DEF of run 011 (``build/layout/wcb.def``). The counts agree with
 the floorplan script, which alternates the pins of each long edge between M4 and M6 and puts the south pins on M5.
 
 ===== ============================================= ===== ===== ===== =====
@@ -95,7 +95,7 @@ bump y (um) x 9.292      x 59.292     x 109.292
 7.080       VDD          VSS          VDD
 =========== ============ ============ ============
 
-We take each bump's 16 um pad to join every M9 strap of its net under it. The power grid stage tiles those overlaps
+Each bump's 16 um pad is taken to join every M9 strap of its net under it. The power grid stage tiles those overlaps
 with squares of the strap width (``build/layout/bumps.tsv``), and these 98 points per rail are the IR sources in
 ``signoff/wcb.toml``. The die must land its bumps at these positions, or the drop must be measured again.
 
@@ -123,13 +123,13 @@ In run 011 the worst points lay under the band in the north-east (VDD 14.4 mV at
 
 Sign-off counts each macro at about 6.5 mW, far above the specification's 1.5 mW, so the drop figure is conservative
 against the specification's macro power. The macro's Liberty gives each clock pin a placeholder energy of 1.345 pJ per
-edge, both ``wclk`` and ``rclk`` toggle every cycle, and sign-off adds the specification's 1.5 mW to each instance. We
-checked the sum against sign-off's power per instance in run 011, at the workload's period of 1.112 ns:
+edge, both ``wclk`` and ``rclk`` toggle every cycle, and sign-off adds the specification's 1.5 mW to each instance. The
+sum agrees with sign-off's power per instance in run 011, at the workload's period of 1.112 ns:
 
 * clock pins: 2 pins x 2 edges x 1.345 pJ / 1.112 ns = 4.84 mW,
 * leakage 0.13 mW and the switching of the read data up to 0.10 mW, so 4.97 to 5.06 mW without the addition,
-* plus 1.5 mW, so 6.47 to 6.56 mW per macro and 58.9 mW for the nine, against 13.5 mW at 1.5 mW each. We have not
-  computed the drop at the specification's macro power.
+* plus 1.5 mW, so 6.47 to 6.56 mW per macro and 58.9 mW for the nine, against 13.5 mW at 1.5 mW each. The drop at
+  the specification's macro power has not been computed.
 
 Clocks
 ------

@@ -1,7 +1,7 @@
 Model checking of the ordering rules
 ====================================
 
-The ordering tracker decides, for every write, whether it merges or allocates and which older entries it waits on, and for every lookup, which entry it waits on. We checked these rules in two Murphi models before the tracker's RTL was written. Both run at the smallest size at which requests collide: two entries, two streams, two lines of two bytes, and one wait slot. Stream 0 is strict and stream 1 is relaxed, and combining is enabled.
+The ordering tracker decides, for every write, whether it merges or allocates and which older entries it waits on, and for every lookup, which entry it waits on. These rules were checked in two Murphi models before the tracker's RTL was written. Both run at the smallest size at which requests collide: two entries, two streams, two lines of two bytes, and one wait slot. Stream 0 is strict and stream 1 is relaxed, and combining is enabled.
 
 ``make model`` runs ``model/murphi/run_models.py``, which generates each verifier with rumur (4 threads), compiles it with ``gcc -std=c11 -O2 -mcx16`` and runs it in ``build/murphi/``, where the logs and traces stay. It runs outside CI.
 

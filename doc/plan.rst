@@ -27,7 +27,7 @@ wrappers       ``wcb_sram``, ``wcb_clock_gate``, the only modules that instantia
 ============== ================================= ===========================================================================
 
 ``ENTRIES`` (48 to 64, 64 planned) is set once in ``wcb_pkg`` after the first synthesis, to bring the placed cell count
-nearest 50,000. We chose 52 from these runs of the same RTL and flow, counted after detailed placement without taps:
+nearest 50,000. 52 was chosen from these runs of the same RTL and flow, counted after detailed placement without taps:
 
 ========= ================= ======================== ==============
 ENTRIES   synthesized cells placed cells (no taps)   distance
@@ -115,7 +115,7 @@ its stream's youngest entry, and requests the flush of the old tail. A flush of 
 stream predecessor, one link per cycle over the whole array, taken in round-robin order.
 
 The timer counts from allocation and merges never restart it. A line written over and over would otherwise never flush,
-and its first write would never become visible. By our count a write accepted in cycle t to an idle block allocates at
+and its first write would never become visible. Counted through the pipeline, a write accepted in cycle t to an idle block allocates at
 the end of cycle t+2, is flushed at the end of t+2+timeout and is at the ports in t+6+timeout (t+7 with timeout 0, held
 one cycle by the I2 check). The interface specification bounds this at t+timeout+10, which leaves room for a registered
 timer compare.
@@ -331,8 +331,8 @@ lookup line and valid west, found tail and hit east                        48
 completion, credits, reset copy, BIST control                              about 20
 ========================================================================== ========
 
-That is about 800 wires. The east column carries about 760, mostly the read data of both columns. We keep the 950 of the
-first drawing as the budget, which leaves room for scan chains and split nets. A VDD and VSS pair of M6 straps (0.288 um
+That is about 800 wires. The east column carries about 760, mostly the read data of both columns. The 950 of the first
+drawing stays the budget, which leaves room for scan chains and split nets. A VDD and VSS pair of M6 straps (0.288 um
 wide, 0.096 um apart) takes about 12 tracks. At the stock 5.4 um strap pitch that is 14% of the tracks, and 950 wires
 would fill 51% of the rest. The power grid later widened the M6 straps to 0.416 um at the same 5.4 um pitch, and the
 power grid script recomputes the share from the LEF: 950 wires would take 47% of the free M6 tracks over the core
@@ -402,17 +402,17 @@ which is why M5 and M7 run densely over them.
 
 The limit is 3% per rail at 1.25 times the streaming power. Static drop scales with current, so at the workload's own
 power the limit is 3 / 1.25 = 2.4%, or 15.1 mV at 0.63 V. The band lets no via from M8 reach M6, so the strip under it
-is fed sideways on M6 from its west side only. We first estimated that at 0.3% (1.9 mV). Measured, it is about 0.9%
+is fed sideways on M6 from its west side only. The first estimate of that was 0.3% (1.9 mV). Measured, it is about 0.9%
 (5 to 6 mV), the macros account for about 2%, and the whole grid reads 2.30% on VDD and 2.20% on VSS at 74.0 mW, very
 close to the limit. One VDD and one VSS strap on M7 in the 1 um between the band and the core's east edge (x 115.648 and
 116.128 um) now feed the strip from the east as well. A trial layout with them read VDD 1.87% and VSS 1.82% at 74.4 mW.
-We keep 0.2 points of margin at sign-off, 2.2% or less on each rail, since an ECO or a new tree can add drop. The block
+Sign-off keeps 0.2 points of margin, 2.2% or less on each rail, since an ECO or a new tree can add drop. The block
 is one level and takes the whole limit.
 
 Power comes from the workload run's activity at SS. Sign-off counts each macro at about 6.5 mW: the macro's Liberty
 gives each clock pin 1.345 pJ per edge, 4.84 mW for the two pins at 900 MHz, a placeholder to which sign-off adds the
 specification's 1.5 mW. The nine macros so draw about 59 mW of the 75 mW, against 13.5 mW at the specification's
-figure, and the drop figures are conservative against the specification's macro power. We keep them so.
+figure, and the drop figures are conservative against the specification's macro power. They are kept so.
 
 Clock tree
 ~~~~~~~~~~

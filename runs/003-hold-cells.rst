@@ -70,7 +70,7 @@ Open
 ----
 
 * The clocks check had not finished when this record was written (its constraint audits take
-  about 20 minutes a mode). A rough count of our own, on the router's extraction in the func
+  about 20 minutes a mode). A rough count by a probe script, on the router's extraction in the func
   mode at SS, put 56 of 13,302 register pins on port paths more than 30 ps from the mean arrival,
   the worst by 33 ps (``u_match.gen_line[20].line_entry[19]``). The port skew may therefore
   fail by a few picoseconds.

@@ -62,7 +62,7 @@ The self-test plants the fault in ``u_data3`` and expects the fail bit of ``u_da
 Annotated delays
 ~~~~~~~~~~~~~~~~
 
-The make target runs without delays. We also ran the same three cases with gate and wire delays annotated, from SDF
+The make target runs without delays. The same three cases were also run with gate and wire delays annotated, from SDF
 written by the layout tool (OpenROAD's ``write_sdf``) after it read the corner's cell libraries, the macro's typical
 view and the extracted parasitics of the hand-off views (``wcb_ss.spef``, ``wcb_ff.spef``). The simulator took the
 maximum values at SS and the minimum at FF. It applied the delays of all 57,631 cells, all 457,224 timing checks, the

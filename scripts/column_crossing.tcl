@@ -148,8 +148,8 @@ proc free_tracks {layer_name box} {
 }
 
 # SIGNAL WIRES
-# Every routed net but the supplies. Inside each box we sum the wire on M5 and M6 and join the
-# spans that the net covers from west to east, on M6 alone and on any layer.
+# Every routed net but the supplies. Inside each box the wire on M5 and M6 is summed, and the
+# spans that the net covers from west to east are joined, on M6 alone and on any layer.
 for {set index 0} {$index < $region_count} {incr index} {
     foreach key {M5_nets M6_nets M6_crossing any_crossing M5_length M6_length} {
         set figure($index,$key) 0
