@@ -8,7 +8,7 @@ VIEW_CORNERS = ss ff
 VIEW_MODES = func bist shift capture
 VIEW_FILES = $(VIEWS_DIR)/wcb.lef $(VIEWS_DIR)/wcb.v $(VIEWS_DIR)/chains.txt \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/wcb_$(corner).lib $(VIEWS_DIR)/wcb_$(corner).spef \
-        $(VIEWS_DIR)/wcb_shift_$(corner).lib) \
+        $(VIEWS_DIR)/wcb_$(corner).sdf $(VIEWS_DIR)/wcb_shift_$(corner).lib) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/wcb_$(mode).sdc)
 VIEW_SCRIPTS = $(call layout_stamp,flow/views.tcl flow/settings.tcl)
 
@@ -36,8 +36,8 @@ $(VIEW_SDC_DIR)/wcb_func.sdc $(VIEW_SDC_DIR)/wcb_shift.sdc: $(VIEW_SDC_DIR)/wcb_
 	grep -v '^set_driving_cell' constraints/wcb_$*.sdc > $@
 	! grep -n set_driving_cell $@
 
-# Functional models, and the parasitics of their corner.
-$(VIEWS_DIR)/wcb_%.lib $(VIEWS_DIR)/wcb_%.spef: $(LAYOUT_DIR)/11_finish.odb $(VIEW_SDC_DIR)/wcb_func.sdc $(VIEW_SCRIPTS)
+# Functional models, and the parasitics and delays of their corner.
+$(VIEWS_DIR)/wcb_%.lib $(VIEWS_DIR)/wcb_%.spef $(VIEWS_DIR)/wcb_%.sdf: $(LAYOUT_DIR)/11_finish.odb $(VIEW_SDC_DIR)/wcb_func.sdc $(VIEW_SCRIPTS)
 	$(call view_session,$*,$(VIEW_SDC_DIR)/wcb_func.sdc)
 
 # Scan shift models, on the parasitics of the functional session.

@@ -110,3 +110,10 @@ report_worst_slack -min
 
 # TIMING MODEL
 write_timing_model -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
+
+# DELAYS FOR SIMULATION
+# Arcs that the timer leaves out, from the register resets and through the held scan controls,
+# are computed too, so that a simulation of any mode runs on annotated paths.
+if {$view eq $corner} {
+    write_sdf -no_timestamp -compute_unused_arcs $views_dir/${design}_$corner.sdf
+}
