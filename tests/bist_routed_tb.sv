@@ -202,6 +202,7 @@ module bist_routed_tb;
     repeat (2) @(posedge tck);
     repeat (8) @(posedge core_clk);
     rst_n = 1'b1;
+    $display("bist_routed_tb: rst_n released at %.3f ns", $realtime);
     @(negedge tck);
     trst_n = 1'b1;
     repeat (40) @(posedge core_clk);
