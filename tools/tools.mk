@@ -103,3 +103,53 @@ bist_sim_self_test:
 	python3 scripts/cell_models.py $(BIST_DIR)/cells > $(BIST_DIR)/cells.f
 	$(call bist_run,self_test,+macro_fault=u_data3 +expect_fault=u_data4); [ $$status -ne 0 ] && \
 	    [[ "$$verdict" == FAIL\ bist_routed:* ]]
+
+# BIST WITH ANNOTATED DELAYS
+# The three runs of bist_sim with the delays of the hand-off views, the maximum values at SS and
+# the minimum at FF. The timing checks only report, so a violation after the release of rst_n
+# fails the run unless it lies on a synchronizer's first stage. The self-test runs the clean case
+# at SS with core_clk at 600 ps and at 800 ps. The timing checks must fail in both, and the status
+# at 600 ps must be wrong.
+BIST_SDF_DIR = build/checks/bist_sdf
+BIST_SDF_BENCH = sim/fakeregfile_64x64.sv tests/bist_routed_tb.sv --top bist_routed_tb --threads 4 \
+    -sdf_macro fakeregfile_64x64
+BIST_SDF_FILES = $(VIEWS_DIR)/wcb_ss.sdf $(VIEWS_DIR)/wcb_ff.sdf
+SYNC_FIRST_STAGES = *_sync.stage1_q*
+
+define bist_sdf_run
+$(SIM) -f $(BIST_SDF_DIR)/cells.f $(BIST_NETLIST) $(BIST_SDF_BENCH) -sdf $(3):bist_routed_tb.dut=$(VIEWS_DIR)/wcb_$(2).sdf \
+    -tchk_report $(BIST_SDF_DIR)/$(1).tchk $(4) > $(BIST_SDF_DIR)/$(1).log 2>&1; \
+status=$$?; verdict=$$(grep -o -m1 -E '(PASS|FAIL) bist_routed.*' $(BIST_SDF_DIR)/$(1).log); \
+echo "$${verdict:-FAIL bist_routed: no verdict in $(BIST_SDF_DIR)/$(1).log} ($(1))"; \
+python3 tools/poppy/timing_checks.py --name $(1) --report $(BIST_SDF_DIR)/$(1).tchk --log $(BIST_SDF_DIR)/$(1).log \
+    --scope bist_routed_tb.dut --exempt '$(SYNC_FIRST_STAGES)' > $(BIST_SDF_DIR)/$(1).checks; \
+checks_status=$$?; cat $(BIST_SDF_DIR)/$(1).checks
+endef
+
+define bist_sdf_pass
+$(call bist_sdf_run,$(1),$(2),$(3),$(4)); [ $$status -eq 0 ] && [[ "$$verdict" == PASS* ]] && [ $$checks_status -eq 0 ]
+endef
+
+define bist_sdf_timing_fails
+[ $$checks_status -ne 0 ] && grep -q '^FAIL timing_checks: $(1): [0-9]* violations after' $(BIST_SDF_DIR)/$(1).checks
+endef
+
+# The views folder is set by a makefile that is read after this one.
+.SECONDEXPANSION:
+.PHONY: bist_sim_sdf bist_sim_sdf_self_test
+bist_sim_sdf: $$(BIST_SDF_FILES)
+	mkdir -p $(BIST_SDF_DIR)
+	python3 scripts/cell_models.py --annotated $(BIST_SDF_DIR)/cells > $(BIST_SDF_DIR)/cells.f
+	$(call bist_sdf_pass,ss_clean,ss,max,)
+	$(call bist_sdf_pass,ss_fault_data3,ss,max,+macro_fault=u_data3)
+	$(call bist_sdf_pass,ss_fault_mask,ss,max,+macro_fault=u_mask)
+	$(call bist_sdf_pass,ff_clean,ff,min,)
+	$(call bist_sdf_pass,ff_fault_data3,ff,min,+macro_fault=u_data3)
+	$(call bist_sdf_pass,ff_fault_mask,ff,min,+macro_fault=u_mask)
+
+bist_sim_sdf_self_test: $$(BIST_SDF_FILES)
+	mkdir -p $(BIST_SDF_DIR)
+	python3 scripts/cell_models.py --annotated $(BIST_SDF_DIR)/cells > $(BIST_SDF_DIR)/cells.f
+	$(call bist_sdf_run,self_test_600ps,ss,max,+period_ns=0.6); [ $$status -ne 0 ] && \
+	    [[ "$$verdict" == FAIL\ bist_routed:* ]] && $(call bist_sdf_timing_fails,self_test_600ps)
+	$(call bist_sdf_run,self_test_800ps,ss,max,+period_ns=0.8); $(call bist_sdf_timing_fails,self_test_800ps)
