@@ -100,27 +100,39 @@ def simulate(netlist, work, models, threads):
     return build / "scan_shift"
 
 
-def run(binary, work, chains, seed):
+def write_stimulus(work, chains, seed):
     longest = max(chain["delay"] for chain in chains.values())
     cycles = longest + PATTERN_CYCLES
     generator = random.Random(seed)
     stimulus = [generator.getrandbits(CHAINS) for _ in range(cycles)]
+    work.mkdir(parents=True, exist_ok=True)
     stimulus_file = work / "stimulus.hex"
-    response_file = work / "response.hex"
     stimulus_file.write_text("".join(f"{word:04x}\n" for word in stimulus))
+    return stimulus, stimulus_file
+
+
+def read_response(response_file, cycles):
+    if not response_file.is_file():
+        raise CheckError(f"no response {response_file}")
+    lines = response_file.read_text().split()
+    if len(lines) != cycles:
+        raise CheckError(f"{response_file}: {len(lines)} samples for {cycles} cycles")
+    return lines
+
+
+def run(binary, work, chains, seed):
+    stimulus, stimulus_file = write_stimulus(work, chains, seed)
+    response_file = work / "response.txt"
     if response_file.exists():
         response_file.unlink()
     log = work / "run.log"
     with open(log, "w") as output:
         status = subprocess.run([str(binary), f"+stimulus={stimulus_file}", f"+response={response_file}",
-                                 f"+cycles={cycles}", "+verilator+rand+reset+2", f"+verilator+seed+{seed}"],
+                                 f"+cycles={len(stimulus)}", "+verilator+rand+reset+2", f"+verilator+seed+{seed}"],
                                 stdout=output, stderr=subprocess.STDOUT).returncode
     if status != 0 or not response_file.is_file():
         raise CheckError(f"the simulation failed, see {log}")
-    lines = response_file.read_text().split()
-    if len(lines) != cycles:
-        raise CheckError(f"{response_file}: {len(lines)} samples for {cycles} cycles")
-    return stimulus, lines
+    return stimulus, read_response(response_file, len(stimulus))
 
 
 # COMPARISON
@@ -128,10 +140,12 @@ def run(binary, work, chains, seed):
 # an odd number of flops. An unknown bit fails. For a failing chain the delay and polarity that
 # do fit, if any, are looked for and shown.
 def bit_of(word, index):
-    digit = word[len(word) - 1 - index // 4]
-    if digit not in "0123456789abcdefABCDEF":
+    if len(word) != CHAINS:
         return None
-    return (int(digit, 16) >> (index % 4)) & 1
+    digit = word[CHAINS - 1 - index]
+    if digit not in "01":
+        return None
+    return int(digit)
 
 
 def compare(chains, stimulus, response):
@@ -193,6 +207,9 @@ def main():
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--stimulus-only", action="store_true",
+                        help="write the stimulus into OUT and print its cycle count, for another simulator")
+    parser.add_argument("--response", type=Path, help="compare this response, written from OUT's stimulus")
     args = parser.parse_args()
 
     try:
@@ -201,6 +218,17 @@ def main():
         spread = max(lengths) - min(lengths)
         ok = result(spread <= CHAIN_TOLERANCE, "chain_lengths",
                     f"{min(lengths)} to {max(lengths)} flops, spread {spread}, limit {CHAIN_TOLERANCE}")
+        if args.stimulus_only:
+            stimulus, stimulus_file = write_stimulus(args.out, chains, args.seed)
+            print(f"stimulus {stimulus_file}: cycles {len(stimulus)}")
+            return 0 if ok else 1
+        if args.response:
+            stimulus, _ = write_stimulus(args.out, chains, args.seed)
+            response = read_response(args.response, len(stimulus))
+            ok = compare(chains, stimulus, response) and ok
+            result(ok, "scan_shift", f"{args.response.name}: every chain shifts" if ok else
+                   f"{args.response.name}: a chain does not shift as listed")
+            return 0 if ok else 1
         try:
             models = cell_models(args.out / "cells")
         except FileNotFoundError as error:

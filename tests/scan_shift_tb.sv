@@ -1,4 +1,5 @@
 // Shift mode bench that drives every scan input from a stimulus file and records every scan output.
+`timescale 1ns/1ps
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
@@ -47,15 +48,18 @@ module scan_shift_tb;
 
   // SHIFT
   // Both clocks pulse in phase at 10 ns, as the tester drives them in shift mode. Each cycle
-  // the inputs change 1 ns after the rising edge, and the outputs are sampled 1 ns before the
-  // next one, after the falling edge that clocks the tdo flop.
+  // the inputs change a tenth of a period after the rising edge, and the outputs are sampled a
+  // tenth before the next one, after the falling edge that clocks the tdo flop. Outputs are
+  // written in binary, so that a known bit beside an unknown one is still read.
   logic [CHAINS-1:0] stimulus [MAX_CYCLES];
   int                cycles;
   string             stimulus_file;
   string             response_file;
   int                response;
+  real               period_ns = 10.0;
 
   initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
     if (!$value$plusargs("stimulus=%s", stimulus_file) || !$value$plusargs("response=%s", response_file) ||
         !$value$plusargs("cycles=%d", cycles) || cycles > MAX_CYCLES) begin
       $display("scan_shift_tb: needs +stimulus=FILE +response=FILE +cycles=N (N <= %0d)", MAX_CYCLES);
@@ -69,10 +73,10 @@ module scan_shift_tb;
     end
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      #1 scan_in = stimulus[cycle];
-      #4 {core_clk, tck} = 2'b00;
-      #4 $fwrite(response, "%04h\n", scan_out);
-      #1 {core_clk, tck} = 2'b11;
+      #(0.1 * period_ns) scan_in = stimulus[cycle];
+      #(0.4 * period_ns) {core_clk, tck} = 2'b00;
+      #(0.4 * period_ns) $fwrite(response, "%b\n", scan_out);
+      #(0.1 * period_ns) {core_clk, tck} = 2'b11;
     end
     $fclose(response);
     $finish;
