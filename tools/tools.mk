@@ -104,52 +104,96 @@ bist_sim_self_test:
 	$(call bist_run,self_test,+macro_fault=u_data3 +expect_fault=u_data4); [ $$status -ne 0 ] && \
 	    [[ "$$verdict" == FAIL\ bist_routed:* ]]
 
-# BIST WITH ANNOTATED DELAYS
-# The three runs of bist_sim with the delays of the hand-off views, the maximum values at SS and
-# the minimum at FF. The timing checks only report, so a violation after the release of rst_n
-# fails the run unless it lies on a synchronizer's first stage. The self-test runs the clean case
-# at SS with core_clk at 600 ps and at 800 ps. The timing checks must fail in both, and the status
-# at 600 ps must be wrong.
-BIST_SDF_DIR = build/checks/bist_sdf
-BIST_SDF_BENCH = sim/fakeregfile_64x64.sv tests/bist_routed_tb.sv --top bist_routed_tb --threads 4 \
-    -sdf_macro fakeregfile_64x64
-BIST_SDF_FILES = $(VIEWS_DIR)/wcb_ss.sdf $(VIEWS_DIR)/wcb_ff.sdf
+# ANNOTATED SIMULATION
+# Runs on the routed netlist with the delays that the hand-off views give in SDF, the maximum
+# values at SS and the minimum at FF. The cell models keep the kit's register outputs, and the
+# macro model is timed at its pins. The timing checks only report, so each run's list of
+# violations is judged afterwards: any violation from the given point on fails the run, unless
+# it lies on a synchronizer's first stage, which samples another clock domain.
+ANNOTATED_DIR = build/checks/annotated
+ANNOTATED_SDF = $(VIEWS_DIR)/wcb_ss.sdf $(VIEWS_DIR)/wcb_ff.sdf
+ANNOTATED_OPTIONS = --threads 4 -sdf_macro fakeregfile_64x64
 SYNC_FIRST_STAGES = *_sync.stage1_q*
 
+define annotated_models
+mkdir -p $(ANNOTATED_DIR)
+python3 scripts/cell_models.py --annotated $(ANNOTATED_DIR)/cells > $(ANNOTATED_DIR)/cells.f
+endef
+
+define timing_checks
+python3 tools/poppy/timing_checks.py --name $(1) --report $(ANNOTATED_DIR)/$(1).tchk --log $(ANNOTATED_DIR)/$(1).log \
+    --scope $(2) --exempt '$(SYNC_FIRST_STAGES)' $(3) > $(ANNOTATED_DIR)/$(1).checks; \
+checks_status=$$?; cat $(ANNOTATED_DIR)/$(1).checks
+endef
+
+define timing_fails
+[ $$checks_status -ne 0 ] && grep -q '^FAIL timing_checks: $(1): [0-9]* violations counted' $(ANNOTATED_DIR)/$(1).checks
+endef
+
+# BIST WITH ANNOTATED DELAYS
+# The three runs of bist_sim at each corner. Violations count from the release of rst_n, because
+# the registers start unknown and the reset spreads through its tree at the first clock edges.
+# The self-test runs the clean case at SS with core_clk at 600 ps and at 800 ps. The timing
+# checks must fail in both, and the status at 600 ps must be wrong.
 define bist_sdf_run
-$(SIM) -f $(BIST_SDF_DIR)/cells.f $(BIST_NETLIST) $(BIST_SDF_BENCH) -sdf $(3):bist_routed_tb.dut=$(VIEWS_DIR)/wcb_$(2).sdf \
-    -tchk_report $(BIST_SDF_DIR)/$(1).tchk $(4) > $(BIST_SDF_DIR)/$(1).log 2>&1; \
-status=$$?; verdict=$$(grep -o -m1 -E '(PASS|FAIL) bist_routed.*' $(BIST_SDF_DIR)/$(1).log); \
-echo "$${verdict:-FAIL bist_routed: no verdict in $(BIST_SDF_DIR)/$(1).log} ($(1))"; \
-python3 tools/poppy/timing_checks.py --name $(1) --report $(BIST_SDF_DIR)/$(1).tchk --log $(BIST_SDF_DIR)/$(1).log \
-    --scope bist_routed_tb.dut --exempt '$(SYNC_FIRST_STAGES)' > $(BIST_SDF_DIR)/$(1).checks; \
-checks_status=$$?; cat $(BIST_SDF_DIR)/$(1).checks
+$(SIM) -f $(ANNOTATED_DIR)/cells.f $(BIST_NETLIST) sim/fakeregfile_64x64.sv tests/bist_routed_tb.sv --top bist_routed_tb \
+    $(ANNOTATED_OPTIONS) -sdf $(3):bist_routed_tb.dut=$(VIEWS_DIR)/wcb_$(2).sdf -tchk_report $(ANNOTATED_DIR)/$(1).tchk \
+    $(4) > $(ANNOTATED_DIR)/$(1).log 2>&1; \
+status=$$?; verdict=$$(grep -o -m1 -E '(PASS|FAIL) bist_routed.*' $(ANNOTATED_DIR)/$(1).log); \
+echo "$${verdict:-FAIL bist_routed: no verdict in $(ANNOTATED_DIR)/$(1).log} ($(1))"; \
+$(call timing_checks,$(1),bist_routed_tb.dut,)
 endef
 
 define bist_sdf_pass
 $(call bist_sdf_run,$(1),$(2),$(3),$(4)); [ $$status -eq 0 ] && [[ "$$verdict" == PASS* ]] && [ $$checks_status -eq 0 ]
 endef
 
-define bist_sdf_timing_fails
-[ $$checks_status -ne 0 ] && grep -q '^FAIL timing_checks: $(1): [0-9]* violations after' $(BIST_SDF_DIR)/$(1).checks
-endef
-
 # The views folder is set by a makefile that is read after this one.
 .SECONDEXPANSION:
-.PHONY: bist_sim_sdf bist_sim_sdf_self_test
-bist_sim_sdf: $$(BIST_SDF_FILES)
-	mkdir -p $(BIST_SDF_DIR)
-	python3 scripts/cell_models.py --annotated $(BIST_SDF_DIR)/cells > $(BIST_SDF_DIR)/cells.f
-	$(call bist_sdf_pass,ss_clean,ss,max,)
-	$(call bist_sdf_pass,ss_fault_data3,ss,max,+macro_fault=u_data3)
-	$(call bist_sdf_pass,ss_fault_mask,ss,max,+macro_fault=u_mask)
-	$(call bist_sdf_pass,ff_clean,ff,min,)
-	$(call bist_sdf_pass,ff_fault_data3,ff,min,+macro_fault=u_data3)
-	$(call bist_sdf_pass,ff_fault_mask,ff,min,+macro_fault=u_mask)
+.PHONY: bist_sim_sdf bist_sim_sdf_self_test scan_shift_sdf scan_shift_sdf_self_test
+bist_sim_sdf: $$(ANNOTATED_SDF)
+	$(annotated_models)
+	$(call bist_sdf_pass,bist_ss_clean,ss,max,)
+	$(call bist_sdf_pass,bist_ss_fault_data3,ss,max,+macro_fault=u_data3)
+	$(call bist_sdf_pass,bist_ss_fault_mask,ss,max,+macro_fault=u_mask)
+	$(call bist_sdf_pass,bist_ff_clean,ff,min,)
+	$(call bist_sdf_pass,bist_ff_fault_data3,ff,min,+macro_fault=u_data3)
+	$(call bist_sdf_pass,bist_ff_fault_mask,ff,min,+macro_fault=u_mask)
 
-bist_sim_sdf_self_test: $$(BIST_SDF_FILES)
-	mkdir -p $(BIST_SDF_DIR)
-	python3 scripts/cell_models.py --annotated $(BIST_SDF_DIR)/cells > $(BIST_SDF_DIR)/cells.f
-	$(call bist_sdf_run,self_test_600ps,ss,max,+period_ns=0.6); [ $$status -ne 0 ] && \
-	    [[ "$$verdict" == FAIL\ bist_routed:* ]] && $(call bist_sdf_timing_fails,self_test_600ps)
-	$(call bist_sdf_run,self_test_800ps,ss,max,+period_ns=0.8); $(call bist_sdf_timing_fails,self_test_800ps)
+bist_sim_sdf_self_test: $$(ANNOTATED_SDF)
+	$(annotated_models)
+	$(call bist_sdf_run,bist_self_test_600ps,ss,max,+period_ns=0.6); [ $$status -ne 0 ] && \
+	    [[ "$$verdict" == FAIL\ bist_routed:* ]] && $(call timing_fails,bist_self_test_600ps)
+	$(call bist_sdf_run,bist_self_test_800ps,ss,max,+period_ns=0.8); $(call timing_fails,bist_self_test_800ps)
+
+# SCAN SHIFT WITH ANNOTATED DELAYS
+# Every chain shifts at 10 ns, from the stimulus and with the comparison of scan_shift, at FF
+# with the minimum values, where hold is closest, and at SS with the maximum. The run has no
+# reset, and every violation counts. The self-test shifts at SS with 1 ns clocks, where the
+# chains and the timing checks must fail.
+SCAN_SDF_NETLIST ?= $(LAYOUT_DIR)/wcb.v
+SCAN_SDF_CHAINS = python3 scripts/scan_shift_sim.py --chains $(LAYOUT_DIR)/chains.txt --out $(ANNOTATED_DIR)
+
+define scan_sdf_run
+cycles=$$($(SCAN_SDF_CHAINS) --stimulus-only | sed -n 's/^stimulus .*: cycles //p'); \
+rm -f $(ANNOTATED_DIR)/$(1).response; \
+$(SIM) -f $(ANNOTATED_DIR)/cells.f $(SCAN_SDF_NETLIST) sim/fakeregfile_64x64.sv tests/scan_shift_tb.sv --top scan_shift_tb \
+    $(ANNOTATED_OPTIONS) -sdf $(3):scan_shift_tb.dut=$(VIEWS_DIR)/wcb_$(2).sdf -tchk_report $(ANNOTATED_DIR)/$(1).tchk \
+    +stimulus=$(ANNOTATED_DIR)/stimulus.hex +response=$(ANNOTATED_DIR)/$(1).response +cycles=$$cycles $(4) \
+    > $(ANNOTATED_DIR)/$(1).log 2>&1; \
+status=$$?; \
+$(SCAN_SDF_CHAINS) --response $(ANNOTATED_DIR)/$(1).response > $(ANNOTATED_DIR)/$(1).compare; \
+compare_status=$$?; grep -v '^PASS chain ' $(ANNOTATED_DIR)/$(1).compare; \
+$(call timing_checks,$(1),scan_shift_tb.dut,--from-ns 0)
+endef
+
+scan_shift_sdf: $$(ANNOTATED_SDF)
+	$(annotated_models)
+	$(call scan_sdf_run,scan_ff,ff,min,); [ $$status -eq 0 ] && [ $$compare_status -eq 0 ] && [ $$checks_status -eq 0 ]
+	$(call scan_sdf_run,scan_ss,ss,max,); [ $$status -eq 0 ] && [ $$compare_status -eq 0 ] && [ $$checks_status -eq 0 ]
+
+scan_shift_sdf_self_test: $$(ANNOTATED_SDF)
+	$(annotated_models)
+	$(call scan_sdf_run,scan_self_test_1ns,ss,max,+period_ns=1.0); [ $$compare_status -ne 0 ] && \
+	    grep -q '^FAIL scan_shift: scan_self_test_1ns.response: a chain does not shift' \
+	    $(ANNOTATED_DIR)/scan_self_test_1ns.compare && $(call timing_fails,scan_self_test_1ns)

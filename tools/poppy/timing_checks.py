@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--log", type=Path, required=True, help="the run's output")
     parser.add_argument("--scope", required=True, help="the design's instance in the bench, left off the names")
     parser.add_argument("--exempt", action="append", default=[], help="instances whose violations never fail")
+    parser.add_argument("--from-ns", type=float, help="count from this time, not from the release of rst_n")
     parser.add_argument("--name", required=True)
     words = parser.parse_args()
     name = words.name
@@ -45,10 +46,15 @@ def main():
         fail(name, f"no timing-check summary in {words.log}")
     unit = int(summary[1]) * UNITS[summary[2]]
     total = int(summary[3])
-    release = re.search(r"rst_n released at ([0-9.]+) ns", log)
-    if not release:
-        fail(name, f"no release of rst_n in {words.log}")
-    release_time = float(release[1])
+    if words.from_ns is not None:
+        start = words.from_ns
+        origin = f"from {start:.3f} ns"
+    else:
+        release = re.search(r"rst_n released at ([0-9.]+) ns", log)
+        if not release:
+            fail(name, f"no release of rst_n in {words.log}")
+        start = float(release[1])
+        origin = f"from the release of rst_n at {start:.3f} ns"
 
     # VIOLATIONS
     if not words.report.is_file():
@@ -72,18 +78,18 @@ def main():
     # Registers start unknown and the reset spreads through its tree while the first clock
     # edges arrive, so violations before the release of rst_n are counted and let through.
     # A synchronizer's first stage samples another clock domain and may violate at any time.
-    in_reset = [row for row in rows if row["time"] < release_time]
-    after = [row for row in rows if row["time"] >= release_time]
+    before = [row for row in rows if row["time"] < start]
+    after = [row for row in rows if row["time"] >= start]
     exempt = [row for row in after if any(fnmatch.fnmatchcase(row["instance"], pattern) for pattern in words.exempt)]
     counted = [row for row in after if row not in exempt]
-    print(f"timing checks {name}: {total} violations, rst_n released at {release_time:.3f} ns; "
-          f"{len(in_reset)} before ({span(in_reset)}); {len(exempt)} after on synchronizer first stages "
-          f"({span(exempt)}); {len(counted)} after elsewhere ({span(counted)})")
+    print(f"timing checks {name}: {total} violations, counted {origin}; {len(before)} before ({span(before)}); "
+          f"{len(exempt)} after on synchronizer first stages ({span(exempt)}); "
+          f"{len(counted)} after elsewhere ({span(counted)})")
     if exempt:
         print(f"synchronizer first stages {name}: {listing(exempt, 5)}")
     if counted:
-        fail(name, f"{len(counted)} violations after the release of rst_n: {listing(counted, 5)}")
-    print(f"PASS timing_checks: {name}: no violation after the release of rst_n but on synchronizer first stages")
+        fail(name, f"{len(counted)} violations counted {origin}: {listing(counted, 5)}")
+    print(f"PASS timing_checks: {name}: no violation counted {origin} but on synchronizer first stages")
 
 
 if __name__ == "__main__":
