@@ -7,11 +7,12 @@ FIGURES_DEF ?= $(firstword $(wildcard $(LAYOUT_DIR)/wcb.def) $(LAYOUT_DIR)/6_pla
 
 # Every check runs even when an earlier one fails.
 checks:
-	status=0; for target in scan_shift xcheck bist_sim figures; do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; done; \
+	status=0; for target in scan_shift scan_shift_sdf xcheck bist_sim bist_sim_sdf figures; do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; done; \
 	    exit $$status
 
 checks_self_test:
-	status=0; for target in scan_shift_self_test xcheck_self_test bist_sim_self_test figures_self_test; do \
+	status=0; for target in scan_shift_self_test scan_shift_sdf_self_test xcheck_self_test bist_sim_self_test \
+	    bist_sim_sdf_self_test figures_self_test; do \
 	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; done; exit $$status
 
 # SCAN SHIFT
