@@ -19,6 +19,8 @@ file                    contents
 ``wcb_shift_ff.lib``    timing model at FF, scan shift mode
 ``wcb_ss.spef``         parasitics of every signal net, extracted from the routed wires, as timed for ``wcb_ss.lib``
 ``wcb_ff.spef``         the same, as timed for ``wcb_ff.lib``
+``wcb_ss.sdf``          cell and wire delays and timing checks at SS from ``wcb_ss.spef``, for simulation of ``wcb.v``
+``wcb_ff.sdf``          the same at FF
 ``wcb_func.sdc``        constraints of the ``func`` mode, as the timer resolves them on the final layout
 ``wcb_bist.sdc``        the same for ``bist``
 ``wcb_shift.sdc``       the same for ``shift``
@@ -73,6 +75,13 @@ ff     0.77 V, 0 C   RVT, LVT and SLVT at FF, ``fakeregfile_64x64`` typical     
 ====== ============= =============================================================== ====================
 
 The kit has no separate minimum and maximum RC rules, so both SPEF files give every net the same total capacitance.
+
+The functional session of each corner also writes the SDF of ``wcb.v`` from its parasitics, after the constraints are
+read. Every cell arc is given a value, those that the timer leaves out included (the asynchronous set and reset arcs
+and the arcs behind the held ``scan_en``), so that a simulation of any mode is annotated throughout. Each value is a
+minimum and a maximum, without derate or uncertainty, and the macros carry their typical view's 218 ps from ``rclk``
+to read data. The 245 arcs that start at a cell output, such as a full adder's from its carry to its sum output,
+cannot be a specify path and are left out. The project's own simulations of BIST and of the scan shift read these files.
 
 In the functional models ``scan_en`` and ``scan_mode`` are held at 0. Each holds these arcs, at both corners:
 
