@@ -73,6 +73,42 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CLOCK GATES AT THEIR REGISTERS
+# A gate placed by its enable logic drove its leaf buffers over up to 25 ps of wire at SS, with
+# 65 to 80 ps of slew at their inputs (run 023). Each gate moves to the middle of its registers
+# before the trees are built, so its leaves gather round it.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [location_of $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0} {
+        continue
+    }
+    set box [$inst getBBox]
+    $inst setLocation [expr {$sum_x / $count - [$box dx] / 2}] [expr {$sum_y / $count - [$box dy] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved_gates
+}
+detailed_placement
+puts "clock gates: $moved_gates moved to the middle of their registers"
+
 # TOP OF THE CORE_CLK TREE
 # A root buffer just inside the south edge under the clock pin drives one branch buffer for each
 # region of clock_branches, at the middle of its sinks. The scan chains put a lockup latch where
@@ -254,9 +290,52 @@ proc single_load_stages {root_net} {
 }
 puts "core_clk tree: [single_load_stages $clock_net] buffers with one load taken out"
 
+# STAGES IN FRONT OF GATES
+# The branch's tree treats a gate as one more register, so a gate hung on a leaf buffer, most
+# often one that drove two or three gates and nothing else: a stage of 17 to 33 ps that only the
+# gated registers pay. Every gate on a leaf buffer moves to the net above it, and a buffer left
+# without loads is taken out.
+proc gate_leaf_stages {} {
+    global block
+    set moves {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        if {$net eq "NULL" || [set driver [driver_of $net]] eq ""} {
+            continue
+        }
+        set leaf [$driver getInst]
+        if {![string match BUF* [[$leaf getMaster] getName]] || [regexp {^clock_(root|branch)} [$leaf getName]]} {
+            continue
+        }
+        lappend moves [list $clock_pin $leaf]
+    }
+    set removed 0
+    foreach move $moves {
+        lassign $move clock_pin leaf
+        set input [[$leaf findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $input
+    }
+    foreach leaf [lsort -unique [lmap move $moves {lindex $move 1}]] {
+        set output [[$leaf findITerm Y] getNet]
+        if {[$output getITermCount] == 1} {
+            odb::dbInst_destroy $leaf
+            odb::dbNet_destroy $output
+            incr removed
+        }
+    }
+    return [list [llength $moves] $removed]
+}
+lassign [gate_leaf_stages] moved_up removed
+puts "core_clk tree: $moved_up gates moved above their leaf buffers, $removed buffers left without loads taken out"
+
 # MACROS ON THE REGISTER TREE
-# Each macro's two clock pins get a buffer of their own beside the leaf buffer nearest to them,
-# on that buffer's input, so that the macro is clocked with the flops of its leaf.
+# Each macro's two clock pins get a buffer of their own, hung on the tree near the macro and
+# balanced with the registers afterwards.
 proc drives_registers {net} {
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
@@ -292,7 +371,27 @@ foreach entry $macro_pins {
         $iterm connect $macro_clock_net([$inst getName])
         continue
     }
-    lassign [location_of $iterm] x y
+    # The buffer stands just outside the pin channel, level with the clock pins, since the
+    # macro's clock pins load the wire far more than a buffer's input does.
+    set pin_y 0
+    set pin_count 0
+    foreach pin $macro_clock_pins {
+        set box [[$inst findITerm $pin] getBBox]
+        incr pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr pin_count
+    }
+    # Where another macro's column fills that spot, the buffer stands beside the macro's far
+    # edge and its wire crosses the macro.
+    set master [$db findMaster $clock_macro_buffer]
+    set x [expr {[[$inst getBBox] xMin] - round(($pin_channel + 0.5) * $dbu) - [$master getWidth]}]
+    set y [expr {$pin_y / $pin_count - round($row_height * $dbu / 2)}]
+    foreach other [$block getInsts] {
+        set box [$other getBBox]
+        if {[[$other getMaster] isBlock] && $x >= [$box xMin] && $x <= [$box xMax]} {
+            set x [expr {[[$inst getBBox] xMax] + round($row_height * $dbu)}]
+            break
+        }
+    }
     set nearest ""
     set best 0
     foreach leaf $leaves {
@@ -303,9 +402,15 @@ foreach entry $macro_pins {
             set best $distance
         }
     }
-    lassign [$nearest getLocation] leaf_x leaf_y
-    set net [make_buffer clock_macro_$macro_index [[$nearest getMaster] getName] $leaf_x $leaf_y \
-        [[$nearest findITerm A] getNet]]
+    # The macro's wire is long and its pins heavy, so its buffer hangs one level above the
+    # nearest leaf buffer, beside the buffer that drives that leaf.
+    set input [[$nearest findITerm A] getNet]
+    set parent [driver_of $input]
+    if {$parent ne "" && [string match BUF* [[[$parent getInst] getMaster] getName]] &&
+            ![regexp {^clock_(root|branch)} [[$parent getInst] getName]]} {
+        set input [[[$parent getInst] findITerm A] getNet]
+    }
+    set net [make_buffer clock_macro_$macro_index $clock_macro_buffer $x $y $input]
     $net setSigType CLOCK
     $iterm connect $net
     set macro_clock_net([$inst getName]) $net

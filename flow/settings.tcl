@@ -161,6 +161,7 @@ set corners {ss ff}
 set port_buffer BUFx2_ASAP7_75t_R
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_branch_buffer BUFx12f_ASAP7_75t_R
+set clock_macro_buffer BUFx16f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_wire_layer M5
 set clock_sink_cluster 24
