@@ -273,7 +273,8 @@ check power_only_above_m7 [expr {$clock_top eq "M7" && ![llength $upper_pins]}] 
 
 # SCAN CHAINS
 # Each chain is traced from its scan input port to its scan output port, through buffers,
-# scan muxes and lockup latches.
+# scan muxes and lockup latches. The timing repair may put a clock inverter (CKINVDC) on a
+# chain that shares a net with functional logic, so those are buffers here too.
 proc scan_load {net} {
     set pending [list $net]
     while {[llength $pending]} {
@@ -301,7 +302,7 @@ proc scan_load {net} {
             if {$pin eq "D" && [string match lockup_* [$inst getName]]} {
                 return [list latch $inst]
             }
-            if {[regexp {^(BUF|HB|INV)} $master]} {
+            if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend pending [$output getNet]
@@ -321,7 +322,7 @@ proc scan_load_flop {net} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
             return [scan_load_flop [[$inst getFirstOutput] getNet]]
         }
     }

@@ -9,7 +9,7 @@ PROJECT = Path(__file__).resolve().parent.parent
 SLVT_LIMIT = 0.28
 SCAN_WIRE_LIMIT = 0.05
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-BUFFER = re.compile(r"^(BUF|HB|INV)")
+BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 SIZE_TARGET = 50000
 # Cells that the layout flow adds, by the name prefix of the step that adds them. The rest
 # keep the names of synthesis.
