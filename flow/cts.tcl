@@ -292,7 +292,7 @@ puts "core_clk tree: [single_load_stages $clock_net] buffers with one load taken
 
 # STAGES IN FRONT OF GATES
 # The branch's tree treats a gate as one more register, so a gate hung on a leaf buffer, most
-# often one that drove two or three gates and nothing else: a stage of 17 to 33 ps that only the
+# often one that drove one or two gates and nothing else: a stage of 16 to 33 ps that only the
 # gated registers pay. Every gate on a leaf buffer moves to the net above it, and a buffer left
 # without loads is taken out.
 proc gate_leaf_stages {} {
