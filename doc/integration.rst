@@ -7,10 +7,11 @@ the east edge toward the mesh stop, and reads and snoops from the fabric are loo
 pending lines. The block is one flat hard macro in ASAP7 at 900 MHz with nine ``fakeregfile_64x64`` macros inside. Its
 views are listed in doc/handoff.rst, and what is seen at its ports is specified in doc/interface.rst.
 
-Figures come from run 023 (commit 4d33bc3), the layout of release 1.6, unless another run is named. Releases 1.0
-(run 015) to 1.5 (run 022) had the same floorplan, pins and grid. Release 1.4 balances the clock tree by units of
-registers, release 1.5 sizes the tree's buffers for a common arrival, and release 1.6 takes out the tree's
-single-load stages, which moves the clock latencies.
+Figures come from run 024 (commit dd078c2), the layout of release 1.7, unless another run is named. Releases 1.0
+(run 015) to 1.6 (run 023) had the same floorplan, pins and grid. Release 1.4 balances the clock tree by units of
+registers, release 1.5 sizes the tree's buffers for a common arrival, release 1.6 takes out the tree's single-load
+stages, and release 1.7 hangs the clock gates one level higher and puts the macros' clock buffers beside the macros,
+which moves the clock latencies.
 Pin positions were read in run 011, and the floorplan has not changed since.
 
 Outline and pins
@@ -64,7 +65,7 @@ Layers and the M7 band
 Signals are routed on M2 to M7. The supplies use M1 and M2 rails, straps on M5, M6 and M7, and a mesh on M8 and M9. A
 north-south band of M7 from x 77.336 to 115.424 um over the full height (38.088 um, one third of the core width) is
 kept for the die's fabric spine. It lies east of the macro columns and holds no metal of the block, power vias included
-(the project's floorplan check, run 023).
+(the project's floorplan check, run 024).
 
 The abstract (``wcb.lef``, written by ``flow/views.tcl``) obstructs the layers as follows:
 
@@ -116,6 +117,7 @@ the same, release 1.3                        1.88%      1.83%      75.0 mW    ru
 the same, release 1.4                        1.88%      1.83%      74.5 mW    run 021
 the same, release 1.5                        1.88%      1.82%      74.1 mW    run 022
 the same, release 1.6                        1.86%      1.81%      73.1 mW    run 023
+the same, release 1.7                        1.86%      1.82%      72.5 mW    run 024
 ============================================ ========== ========== ========== ==============================
 
 In run 011 the worst points lay under the band in the north-east (VDD 14.4 mV at 113.94, 141.21 um, VSS 15.1 mV at
@@ -139,28 +141,28 @@ scan the tester pulses both in phase at 100 MHz. The ``core_clk`` root buffer si
 pin (x 60.396 um) and drives one branch per quadrant of the core, and the macros' clock pins are sinks of that tree.
 The ``tck`` tree is a short trunk from its pin (x 58.188 um) whose insertion is matched to that of ``core_clk``.
 
-The timing models of run 023 give this insertion delay for the rising edge at 20 ps of input transition, to the
+The timing models of run 024 give this insertion delay for the rising edge at 20 ps of input transition, to the
 registers on the rising edge (their tables run from 0 to about 319 ps):
 
 ========== ======== ================= =================
 clock      corner   shortest (ps)     longest (ps)
 ========== ======== ================= =================
-core_clk   SS       195.6             228.2
-core_clk   FF       129.3             165.6
-tck        SS       206.7             216.9
-tck        FF       110.4             116.1
+core_clk   SS       190.8             222.1
+core_clk   FF       125.0             157.2
+tck        SS       209.0             219.2
+tck        FF       111.8             117.4
 ========== ======== ================= =================
 
-The project's own clock check of run 023 reads 13.2 ps of ``core_clk`` skew at SS, within the plan's 20 ps, and a
-latest arrival of 247.1 ps, over the plan's 200 ps, which stays open. Timing closes with +41.5 ps of setup at SS and
-+9.0 ps of hold at FF over all four modes (run 023). The tree is balanced at SS; at FF its registers' arrivals spread
-over 28.4 ps. The die should time the block with the models.
+The project's own clock check of run 024 reads 11.8 ps of ``core_clk`` skew at SS, within the plan's 20 ps, and a
+latest arrival of 241.2 ps, over the plan's 200 ps, which stays open. Timing closes with +54.1 ps of setup at SS and
++8.4 ps of hold at FF over all four modes (run 024). The tree is balanced at SS; at FF its registers' arrivals spread
+over 24.3 ps. The die should time the block with the models.
 
 Port budgets
 ------------
 
 The block is signed off against these delays outside it at SS, counted from the mean clock arrival at its registers (the
-port registers of ``core_clk`` lie within 5.9 ps of that mean at SS, those of ``tck`` within 26.8 ps, run 023). Minimum
+port registers of ``core_clk`` lie within 6.0 ps of that mean at SS, those of ``tck`` within 27.0 ps, run 024). Minimum
 delays are 0 ps. In sign-off the inputs are driven by
 ``BUFx4_ASAP7_75t_R`` and the outputs load 10 fF, and the models leave the driving cell out. The TAP and scan figures
 are 40% of their clock's period, with shift and capture in parentheses.
@@ -235,11 +237,11 @@ chain 11, so it must stay high through shift and capture.
 The 16 chains are stitched in placement order, chain c over the c-th vertical strip of the core from the west, and
 once the clock tree is built the flops between two lockup latches are put in order again by clock leaf, so only the
 written chain order describes the layout. In the
-chain order of run 023 (``chains.txt``) every chain has 694 scan elements, lockup latches not counted. A lockup latch
+chain order of run 024 (``chains.txt``) every chain has 694 scan elements, lockup latches not counted. A lockup latch
 (``DLLx1_ASAP7_75t_R``, on the launching register's clock) holds the data over that clock's high phase, so the capturing
 side may be up to half a period late. One goes where a chain passes between quadrant branches of the ``core_clk`` tree
 and where chain 11 enters the ``tck`` registers. Each latch was matched to its neighbours' places in run 011, and run
-023 has the same counts per chain:
+024 has the same counts per chain:
 
 ============== ========== ========== ===================================================================
 chains         elements   latches    crossings served
@@ -254,7 +256,7 @@ chains         elements   latches    crossings served
 That is 36 latches, 35 between branches and one into the ``tck`` registers. Chain 11 ends with 89 rising-edge ``tck``
 registers and then the falling-edge ``tdo`` register, which drives both ``tdo`` and ``scan_out[11]``. Its bit appears
 after the falling edge, half a cycle ahead of the other chains, so ``scan_out[11]`` must be strobed after the falling
-edge. The shift simulation of the routed netlist (run 023), which strobes 1 ns before the rising edge, shifted 256 bits
+edge. The shift simulation of the routed netlist (run 024), which strobes 1 ns before the rising edge, shifted 256 bits
 through every chain and saw chain 11 deliver after 693 rising edges instead of 694. Each ``scan_out`` is driven by its
 chain's last register and toggles in functional use.
 
@@ -295,9 +297,12 @@ A run goes as follows:
    reads ``11'h003``, and a fault in data macro 3 reads ``11'h021``.
 
 A start during a run is ignored. The specification bounds neither the drain nor the run. The bench allows 32 cycles
-from Update-DR to the stop of the ingress and 6,000 to the end of the run. On the routed netlist of run 023 (``make
+from Update-DR to the stop of the ingress and 6,000 to the end of the run. On the routed netlist of run 024 (``make
 bist_sim``, run record 013 gives the sequence), the ingress stopped for 647 core cycles, a clean run read ``003``, and
-faults planted in ``u_data3`` and ``u_mask`` read ``021`` and ``401``.
+faults planted in ``u_data3`` and ``u_mask`` read ``021`` and ``401``. The same three runs with the delays of the
+views' SDF, maximum at SS and minimum at FF (``make bist_sim_sdf``), read the same, with no timing check violated
+after the reset but on a synchronizer's first stage. They carry no derate or uncertainty, so the margin at speed is
+the ``bist`` mode's sign-off timing.
 
 Estimates and unchecked items
 -----------------------------

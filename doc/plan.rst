@@ -370,8 +370,9 @@ cells stand and M1 to M4 are open to routing. Run 012 has the same M6 straps and
 1.9 points more M6 use, so the figures move a little from build to build. The release layout of run 015, with the
 test-control trees and the east straps, reads 1,078 nets and 54.7% of the free tracks over the west column, and
 run 016 1,068 nets and 54.2%, runs 018 and 019 1,067 nets and 54.1%, run 021 1,059 nets and 53.7%, run 022
-1,076 nets and 54.6%, and run 023 1,056 nets and 53.5% (1,098 nets and 55.7% over the east column).
-``runs/crossing_m6.png`` shows the M6 wires over both columns in run 023.
+1,076 nets and 54.6%, run 023 1,056 nets and 53.5% (1,098 nets and 55.7% over the east column), and run 024
+1,101 nets and 55.8% (1,111 nets and 56.3% over the east column). ``runs/crossing_m6.png`` shows the M6 wires over
+both columns in run 024.
 
 Three trials against the crossing were judged at global route on run 015's netlist (run 017): cells moved to the side
 of the columns where their connections are, registers moved after global placement, and the east column's write path
@@ -495,9 +496,20 @@ sizes, and the trim then sizes toward the latest group's mean arrival. It sizes 
 (``ICGx2p67DC`` to ``ICGx8DC`` in SLVT, LVT and RVT), chooses among 22 buffer sizes from ``BUFx4`` to ``BUFx24`` in
 the three thresholds, and refuses a size that takes a group past the target below the driving cell, whose other
 loads a new input load moves too. Release 1.6 reads 13.2 ps of skew and a latest arrival of 247.1 ps at SS, from
-309.5 ps (run 023; run record 023 gives four trials). The latest arrival stays open: with every buffer and gate at
-its fastest size the latest group arrives at 241.7 ps, through about 35 ps of trunk wire from the root at the pin
-to the region branch buffers and six to seven cell stages of 20 to 40 ps each below it.
+309.5 ps (run 023; run record 023 gives four trials).
+
+In release 1.6 the latest groups with their delay cells taken out were those of nine clock gates. The builder of a
+branch's tree takes a gate as one more register, so every gate hung on a leaf buffer, often one that drove one or
+two gates and nothing else, and a gate placed beside its enable logic reached its own leaves over up to 22 ps of
+wire. Each gate now moves to the middle of its registers before the trees are built, and after the builder every
+gate on a leaf buffer moves to the net above it (156 gates, and 67 buffers left without loads, in run 024). Each
+macro's clock buffer stands beside the macro's clock pins, just outside the pin channel, or beside the macro's east
+edge where the other column fills that spot, and hangs one level above the leaf buffer nearest to the macro. Release
+1.7 reads 11.8 ps of skew and a latest arrival of 241.2 ps at SS (run 024; run record 024 gives five trials). The
+latest arrival stays open: with every cell at its fastest size the latest group arrives at 231.0 ps at the ECO
+stage. The trunk from the root at the pin to the four region branch buffers takes 28 to 44 ps of it, with 95 to
+133 ps of slew at the branch inputs, and the latest branch, 163 um from the pin, sets the arrival of every group. A
+trunk routed at twice the width and spacing did not bring it in.
 
 Vt
 ~~
@@ -507,10 +519,10 @@ critical paths. SLVT is held to 28% of placed cells or less, checked after each 
 RVT, but the tree builder takes SLVT buffers and gates where they are faster (about 1,400 of its 1,700 cells in run
 012). An all-RVT tree added about 45 ps of insertion and cost about 20 ps of setup at SS in run 014's trials, so the
 builder keeps its choice, inside the SLVT share. The trim then gives the tree buffers that it slows LVT or RVT sizes
-where those are nearest the target: in run 023, 530 of the tree's 1,789 buffers, delay cells and gates are LVT and
-211 RVT (353 and 277 of 2,016 in run 022). A trial with SLVT sizes alone left the skew at 20.3 ps (run record 022).
-Since LVT and RVT scale otherwise than SLVT between the corners, the registers' arrivals spread over 28.4 ps at FF
-in run 023 (33.3 ps in run 022, 28.4 ps in run 021); hold repair at FF covers it.
+where those are nearest the target: in run 024, 407 of the tree's 1,487 buffers, delay cells and gates are LVT and
+103 RVT (530 and 211 of 1,789 in run 023). A trial with SLVT sizes alone left the skew at 20.3 ps (run record 022).
+Since LVT and RVT scale otherwise than SLVT between the corners, the registers' arrivals spread over 24.3 ps at FF
+in run 024 (28.4 ps in run 023, 33.3 ps in run 022); hold repair at FF covers it.
 
 Integration notes
 -----------------
@@ -530,26 +542,26 @@ Sizes and margins
 figure                            planned or limit              measured
 ================================= ============================= ===========================
 ``ENTRIES``                       48 to 64 (64 planned)         52
-placed cells                      about 50,000                  54,197 after routing (run 023)
-  synthesized                                                   44,616
-  hold                                                          1,118
-  setup repair                                                  3,677
-  clock tree                                                    1,644
+placed cells                      about 50,000                  52,910 after routing (run 024)
+  synthesized                                                   44,494
+  hold                                                          716
+  setup repair                                                  3,227
+  clock tree                                                    1,342
   port buffers (517 delay cells)                                1,357
   scan muxes and lockup latches                                 1,125
-  test-control trees                                            483
-  slew and fanout repair                                        177
-flops and chain length            16 chains within 10 flops     16 x 694 (run 023)
+  test-control trees                                            478
+  slew and fanout repair                                        171
+flops and chain length            16 chains within 10 flops     16 x 694 (run 024)
 core outline                      116 x 163 um                  114.264 x 159.840 um, fixed at RTL freeze
-utilization at the floorplan      52%                           52.06% (run 023)
+utilization at the floorplan      52%                           52.06% (run 024)
 drain latency, port to port       cycle 7 (limit 8)             cycle 7 (bench, every run)
-``core_clk`` skew                 20 ps                         13.2 ps (run 023)
-``core_clk`` insertion            200 ps                        247.1 ps (run 023)
+``core_clk`` skew                 20 ps                         11.8 ps (run 024)
+``core_clk`` insertion            200 ps                        241.2 ps (run 024)
 setup WNS after placement         +35 ps                        +58.2 ps (run 004)
-M6 use over the west column       950 wires, 50% of free tracks 1,056 nets, 59.0% (run 023)
-SLVT share                        28% or less                   4.7% (run 023)
-scan wirelength share             under 5%                      4.26% (run 023)
-static IR drop per rail           2.4% at workload power        VDD 1.86%, VSS 1.81% (run 023)
+M6 use over the west column       950 wires, 50% of free tracks 1,101 nets, 60.6% (run 024)
+SLVT share                        28% or less                   8.2% (run 024)
+scan wirelength share             under 5%                      3.83% (run 024)
+static IR drop per rail           2.4% at workload power        VDD 1.86%, VSS 1.82% (run 024)
 writes and lines per cycle        1.0 each                      1.0000 each (bench)
 ================================= ============================= ===========================
 

@@ -32,6 +32,7 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 021   GDS, whole sign-off          sign-off       +46.4 ps   0 ps     +8.2 ps    --         0     8,404
 022   GDS, whole sign-off          sign-off       +45.5 ps   0 ps     +8.7 ps    --         0     8,411
 023   GDS, whole sign-off          sign-off       +41.5 ps   0 ps     +9.0 ps    --         0     8,303
+024   GDS, whole sign-off          sign-off       +54.1 ps   0 ps     +8.4 ps    --         0     8,196
 ===== ============================ ============== ========== ======== ========== ========== ===== ============
 
 * 001: first clock tree and global route (``001-cts-route-global.rst``).
@@ -68,3 +69,5 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
   release 1.5 run from a clean clone (``022-clock-tree-trim-signoff.rst``).
 * 023: the clock tree without the builder's single-load stages, sized for speed before the unit balance, four
   trials on run 022's placement, and the release 1.6 run from a clean clone (``023-clock-tree-stages-signoff.rst``).
+* 024: clock gates at their registers and one level up, macro clock buffers at the macros, six trials on run 023's
+  placement, and the release 1.7 run from a clean clone (``024-clock-gates-up-signoff.rst``).
