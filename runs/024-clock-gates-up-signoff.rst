@@ -194,10 +194,17 @@ DRC                                            0                     0
 ============================================== ===================== =====================
 
 The FF spread of run 023 is 28.5 ps by the probe used here (28.4 ps in its record). The clock tree lost 302 cells
-and the hold repair 402: with the gates and macros earlier, fewer registers wait on delay cells, and the earlier
-and steadier clock at FF leaves less hold to pad. The SLVT share rose from 4.7% to 8.2%, against 28%, mostly in
-the clock tree (977 SLVT cells of 1,487) and the setup repair. The M6 crossing over the west and east columns rose by 45
-and 13 nets, which were not traced. The routes are clean.
+and the hold repair 402: with the gates and macros earlier, fewer registers wait on delay cells, and the earlier and
+steadier clock at FF leaves less hold to pad. The SLVT share rose from 4.7% to 8.2%, against 28%. The rise is in the
+synthesized cells that the repairs resized (1,250 SLVT cells to 2,668) and in their rebuffering cells (238 to 613),
+not in the tree (1,048 SLVT tree cells to 977); why the repairs took more SLVT with more setup margin at the end was
+not traced. The M6 crossing over the west and east columns rose by 45 and 13 nets. The crossing nets of both layouts
+were classed by their driver, with run 023's layout rebuilt from its commit (the same 1,056 and 1,098 nets). The
+rise is spread over the classes: over the west column 19 more nets driven by synthesized gates, 11 by entry
+registers, 5 by the ordering tracker and 6 by the repair's resized cells, and 5 fewer test-control nets; over the
+east column 41 more driven by synthesized gates and 31 fewer hold cells. No class of the clock change itself (gates,
+tree buffers) crosses more, so the rise comes from the cells that the moved gates displaced and from the repairs
+that followed. The routes are clean.
 
 Worst paths
 -----------
@@ -252,4 +259,4 @@ Not checked
 
 * The routed trials were judged at one placement seed and one thread count (8).
 * Trial D's routes were not read segment by segment to see where the router kept the wider rule.
-* The rise of the M6 crossing was not traced to nets.
+* The rise of the M6 crossing was classed by driver but not traced net by net.
