@@ -121,8 +121,9 @@ python3 scripts/cell_models.py --annotated $(ANNOTATED_DIR)/cells > $(ANNOTATED_
 endef
 
 define timing_checks
+rm -f $(ANNOTATED_DIR)/$(1).counted; \
 python3 tools/poppy/timing_checks.py --name $(1) --report $(ANNOTATED_DIR)/$(1).tchk --log $(ANNOTATED_DIR)/$(1).log \
-    --scope $(2) --exempt '$(SYNC_FIRST_STAGES)' $(3) > $(ANNOTATED_DIR)/$(1).checks; \
+    --scope $(2) --exempt '$(SYNC_FIRST_STAGES)' --counted $(ANNOTATED_DIR)/$(1).counted $(3) > $(ANNOTATED_DIR)/$(1).checks; \
 checks_status=$$?; cat $(ANNOTATED_DIR)/$(1).checks
 endef
 
@@ -150,7 +151,7 @@ endef
 
 # The views folder is set by a makefile that is read after this one.
 .SECONDEXPANSION:
-.PHONY: bist_sim_sdf bist_sim_sdf_self_test scan_shift_sdf scan_shift_sdf_self_test
+.PHONY: bist_sim_sdf bist_sim_sdf_self_test scan_shift_sdf scan_shift_sdf_self_test scan_shift_sdf_hold_self_test
 bist_sim_sdf: $$(ANNOTATED_SDF)
 	$(annotated_models)
 	$(call bist_sdf_pass,bist_ss_clean,ss,max,)
@@ -178,7 +179,7 @@ define scan_sdf_run
 cycles=$$($(SCAN_SDF_CHAINS) --stimulus-only | sed -n 's/^stimulus .*: cycles //p'); \
 rm -f $(ANNOTATED_DIR)/$(1).response; \
 $(SIM) -f $(ANNOTATED_DIR)/cells.f $(SCAN_SDF_NETLIST) sim/fakeregfile_64x64.sv tests/scan_shift_tb.sv --top scan_shift_tb \
-    $(ANNOTATED_OPTIONS) -sdf $(3):scan_shift_tb.dut=$(VIEWS_DIR)/wcb_$(2).sdf -tchk_report $(ANNOTATED_DIR)/$(1).tchk \
+    $(ANNOTATED_OPTIONS) -sdf $(3):scan_shift_tb.dut=$(2) -tchk_report $(ANNOTATED_DIR)/$(1).tchk \
     +stimulus=$(ANNOTATED_DIR)/stimulus.hex +response=$(ANNOTATED_DIR)/$(1).response +cycles=$$cycles $(4) \
     > $(ANNOTATED_DIR)/$(1).log 2>&1; \
 status=$$?; \
@@ -189,11 +190,38 @@ endef
 
 scan_shift_sdf: $$(ANNOTATED_SDF)
 	$(annotated_models)
-	$(call scan_sdf_run,scan_ff,ff,min,); [ $$status -eq 0 ] && [ $$compare_status -eq 0 ] && [ $$checks_status -eq 0 ]
-	$(call scan_sdf_run,scan_ss,ss,max,); [ $$status -eq 0 ] && [ $$compare_status -eq 0 ] && [ $$checks_status -eq 0 ]
+	$(call scan_sdf_run,scan_ff,$(VIEWS_DIR)/wcb_ff.sdf,min,); [ $$status -eq 0 ] && [ $$compare_status -eq 0 ] && [ $$checks_status -eq 0 ]
+	$(call scan_sdf_run,scan_ss,$(VIEWS_DIR)/wcb_ss.sdf,max,); [ $$status -eq 0 ] && [ $$compare_status -eq 0 ] && [ $$checks_status -eq 0 ]
 
 scan_shift_sdf_self_test: $$(ANNOTATED_SDF)
 	$(annotated_models)
-	$(call scan_sdf_run,scan_self_test_1ns,ss,max,+period_ns=1.0); [ $$compare_status -ne 0 ] && \
+	$(call scan_sdf_run,scan_self_test_1ns,$(VIEWS_DIR)/wcb_ss.sdf,max,+period_ns=1.0); [ $$compare_status -ne 0 ] && \
 	    grep -q '^FAIL scan_shift: scan_self_test_1ns.response: a chain does not shift' \
 	    $(ANNOTATED_DIR)/scan_self_test_1ns.compare && $(call timing_fails,scan_self_test_1ns)
+
+# LATE CLOCK LEAF
+# The hold self-test shifts at FF with the minimum values, on two copies of the delays in which
+# the core_clk leaf buffer with the most chain entries is late. An entry is a register of that
+# leaf whose chain predecessor is a flop on another leaf, with no lockup latch between them.
+# In the first copy the leaf is late by the time that puts the falling bit of most entries just
+# after the late edge, within the hold limit. The timing checks must fail, with hold misses on
+# at least half of those entries and no violation elsewhere. In the second copy it is 500 ps
+# late, so every entry takes the new bit well before the edge and no check window sees it.
+# Each chain with entries must then shift exactly one cycle short for every entry.
+LATE_LEAF_DIR = $(ANNOTATED_DIR)/late_leaf
+LATE_LEAF = python3 scripts/late_clock_leaf.py --netlist $(SCAN_SDF_NETLIST) --chains $(LAYOUT_DIR)/chains.txt \
+    --sdf $(VIEWS_DIR)/wcb_ff.sdf
+
+define late_leaf_judge
+python3 scripts/late_clock_leaf.py --out $(LATE_LEAF_DIR)/$(1) --judge --violations $(ANNOTATED_DIR)/$(2).counted \
+    --compare $(ANNOTATED_DIR)/$(2).compare
+endef
+
+scan_shift_sdf_hold_self_test: $$(ANNOTATED_SDF)
+	$(annotated_models)
+	$(LATE_LEAF) --out $(LATE_LEAF_DIR)/window
+	$(call scan_sdf_run,scan_self_test_hold,$(LATE_LEAF_DIR)/window/wcb_ff_late_leaf.sdf,min,); \
+	    $(call timing_fails,scan_self_test_hold) && $(call late_leaf_judge,window,scan_self_test_hold)
+	$(LATE_LEAF) --out $(LATE_LEAF_DIR)/race --delay-ps 500
+	$(call scan_sdf_run,scan_self_test_race,$(LATE_LEAF_DIR)/race/wcb_ff_late_leaf.sdf,min,); \
+	    [ $$compare_status -ne 0 ] && $(call late_leaf_judge,race,scan_self_test_race)

@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--scope", required=True, help="the design's instance in the bench, left off the names")
     parser.add_argument("--exempt", action="append", default=[], help="instances whose violations never fail")
     parser.add_argument("--from-ns", type=float, help="count from this time, not from the release of rst_n")
+    parser.add_argument("--counted", type=Path, help="write the counted violations here, one a line")
     parser.add_argument("--name", required=True)
     words = parser.parse_args()
     name = words.name
@@ -82,6 +83,9 @@ def main():
     after = [row for row in rows if row["time"] >= start]
     exempt = [row for row in after if any(fnmatch.fnmatchcase(row["instance"], pattern) for pattern in words.exempt)]
     counted = [row for row in after if row not in exempt]
+    if words.counted:
+        words.counted.write_text("instance\tcheck\ttime_ns\tshort_ps\n" + "".join(
+            f"{row['instance']}\t{row['check'].lstrip('$')}\t{row['time']:.3f}\t{row['short']:.1f}\n" for row in counted))
     print(f"timing checks {name}: {total} violations, counted {origin}; {len(before)} before ({span(before)}); "
           f"{len(exempt)} after on synchronizer first stages ({span(exempt)}); "
           f"{len(counted)} after elsewhere ({span(counted)})")
