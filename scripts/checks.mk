@@ -11,8 +11,8 @@ checks:
 	    exit $$status
 
 checks_self_test:
-	status=0; for target in scan_shift_self_test scan_shift_sdf_self_test xcheck_self_test bist_sim_self_test \
-	    bist_sim_sdf_self_test figures_self_test; do \
+	status=0; for target in scan_shift_self_test scan_shift_sdf_self_test scan_shift_sdf_hold_self_test xcheck_self_test \
+	    bist_sim_self_test bist_sim_sdf_self_test figures_self_test; do \
 	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; done; exit $$status
 
 # SCAN SHIFT
