@@ -135,6 +135,11 @@ on the routed netlist (003, 021, 401), the annotated BIST and scan shift runs be
 share 3.83%, the M7 band, ``core_clk`` skew 11.8 ps against 20 ps, ``tck`` within 16.8 ps of ``core_clk``, and the
 hand-off views (31 items).
 
+At the last commit of this record the layout was rebuilt in the build folder (the same DEF and netlist as this
+run's) and ``make views``, ``make check_floorplan CHECK_STAGE=11_finish``, ``make checks`` and ``make
+checks_self_test`` were run on it. The views read 31 of 31 items, the floorplan check 12 of 12, ``make checks``
+failed only on the latest clock arrival, and every self-test failed as it must, the new hold self-test among them.
+
 Annotated simulation
 --------------------
 
@@ -150,7 +155,18 @@ sign-off) fail as they must: at SS with ``core_clk`` at 600 ps the status stays 
 the reset, at 800 ps the status is right but 149 violations, the first of them setup misses at the data macros, fail
 the check, and a shift at 1 ns at SS leaves eight chains wrong with 4,645 violations. The annotated runs carry no
 OCV derate, clock uncertainty or crosstalk, and the macro has only its typical view, so the at-speed margin is still
-the ``bist`` mode's sign-off timing. No FF case forces a hold failure.
+the ``bist`` mode's sign-off timing.
+
+A hold self-test of the annotated scan shift was added after the sign-off and run on this layout (``make
+scan_shift_sdf_hold_self_test``, in ``checks_self_test``). A script finds the ``core_clk`` leaf buffer with the most
+chain entries from another leaf (``clkbuf_leaf_69_clock_branch_1_out``, 19 registers, 14 entries on chains 5 and 6),
+writes copies of ``wcb_ff.sdf`` with that buffer late, and predicts from the SDF when each entry's scan bit arrives
+against its own edge. With the leaf 36.2 ps late, a shift at FF with minimum delays reported 2,043 hold misses on 10
+of the 13 entries predicted inside their hold window and none elsewhere, and the check failed. With it 500 ps late
+no timing check fired, since the bit arrives long before the late edge, but chains 5 and 6 shifted 4 and 10 cycles
+short, as predicted, and the chain comparison failed. The timing checks therefore catch a hold miss only within a
+few picoseconds of the edge, and the chain comparison catches the larger ones. Three of the 13 predicted entries
+showed no miss, which was not traced.
 
 Result
 ------
