@@ -3,11 +3,8 @@
 # or all the registers behind one clock gate. The tree builder leaves gates with one to three
 # buffer levels below them, so whole units arrived up to 60 ps apart, while the registers inside
 # a unit lie within a few ps. Each unit that arrives early gets one delay cell ahead of its leaf
-# buffer or gate, so that its mean arrival at SS meets a common target. The cell is the longest
-# of a ladder whose delay, measured in place on one unit, is at most the unit's gap plus
-# clock_balance_overshoot; the trim then closes what is left by sizes, which step more finely.
-# Chosen as the nearest, the cells put units up to 12 ps past the latest unit at the tree stage,
-# and the trim's target, the latest group, rose with them. The target is a high
+# buffer or gate, so that its mean arrival at SS meets a common target. The cell is the one of a
+# ladder whose delay, measured in place, is nearest to the unit's gap. The target is a high
 # quantile of the units' arrivals, which leaves the few latest units as they are rather than
 # delaying every other one to them. A unit that already has its delay cell gets it resized or
 # taken out, so the step runs again on the routed wires.
@@ -166,7 +163,6 @@ proc clock_balance::measure {unit ladder} {
 # Leaves are balanced first and gates after, since a gate may hang on a leaf that was delayed.
 proc balance_clock_units {stage} {
     global block clock_balance_cells clock_balance_quantile clock_balance_tolerance clock_balance_passes
-    global clock_balance_overshoot
     set root_net [[$block findBTerm core_clk] getNet]
     set units [clock_balance::units $root_net]
     set means [lsort -real [lmap unit $units {clock_balance::mean_arrival [lindex $unit 2]}]]
@@ -233,12 +229,12 @@ proc balance_clock_units {stage} {
                 # The delay wanted ahead of the unit, with the present cell taken out.
                 set wanted [expr {$unit_target - $mean + $present}]
                 set choice ""
-                set best 0.0
+                set error [expr {abs($wanted)}]
                 foreach entry $delays {
                     lassign $entry cell_name delay
-                    if {$delay <= $wanted + $clock_balance_overshoot && $delay > $best} {
+                    if {abs($wanted - $delay) < $error} {
                         set choice $cell_name
-                        set best $delay
+                        set error [expr {abs($wanted - $delay)}]
                     }
                 }
                 if {$cell eq "" && $choice ne ""} {

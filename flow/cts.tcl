@@ -21,7 +21,7 @@ set dbu [$block getDefUnits]
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clock_root"} {
+        if {[$iterm isOutputSignal]} {
             return $iterm
         }
     }
@@ -59,155 +59,55 @@ foreach inst $kept {
 detailed_placement
 
 # MACRO CLOCK PINS
-# Each macro's two clock pins get a buffer of their own, standing just outside the pin channel
-# level with the clock pins, since the macro's clock pins load the wire far more than a
-# buffer's input does; where another macro's column fills that spot, the buffer stands beside
-# the macro's far edge and its wire crosses the macro. The buffer hangs on the core_clk tree
-# below the branches.
-proc make_buffer {name master_name x y input_net} {
-    global block db
-    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
-    set output_net [odb::dbNet_create $block ${name}_out]
-    $output_net setSigType CLOCK
-    [$inst findITerm A] connect $input_net
-    [$inst findITerm Y] connect $output_net
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return $output_net
-}
-set macro_index 0
+# The tree builder puts macros on a tree of their own, clocked well apart from the flops. Their
+# clock pins leave the net for the build and are hung on the register tree afterwards.
+set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set pin_y 0
-    set pin_count 0
-    set input_net NULL
     foreach pin $macro_clock_pins {
         set iterm [$inst findITerm $pin]
-        set box [$iterm getBBox]
-        incr pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr pin_count
-        set input_net [$iterm getNet]
-    }
-    set master [$db findMaster $clock_macro_buffer]
-    set x [expr {[[$inst getBBox] xMin] - round(($pin_channel + 0.5) * $dbu) - [$master getWidth]}]
-    set y [expr {$pin_y / $pin_count - round($row_height * $dbu / 2)}]
-    foreach other [$block getInsts] {
-        set box [$other getBBox]
-        if {[[$other getMaster] isBlock] && $x >= [$box xMin] && $x <= [$box xMax]} {
-            set x [expr {[[$inst getBBox] xMax] + round($row_height * $dbu)}]
-            break
-        }
-    }
-    set net [make_buffer clock_macro_$macro_index $clock_macro_buffer $x $y $input_net]
-    foreach pin $macro_clock_pins {
-        set iterm [$inst findITerm $pin]
+        lappend macro_pins [list $iterm [$iterm getNet]]
         $iterm disconnect
-        $iterm connect $net
     }
-    incr macro_index
 }
 
-# GROUPS BY PLACE
-# A set of pins is cut in two across the longer side of its bounding box, into shares that
-# keep each part near the size limit, until each part has at most limit pins and a
-# half-perimeter of at most span.
-proc split_points {points limit span} {
-    set count [llength $points]
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$count <= 1 || ($count <= $limit && $dx + $dy <= $span)} {
-        return [list $points]
-    }
-    set parts [expr {max(2, ($count + $limit - 1) / $limit)}]
-    set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
-    set cut [expr {max(1, min($count - 1, ($count * ($parts / 2) + $parts / 2) / $parts))}]
-    return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
-        [split_points [lrange $sorted $cut end] $limit $span]]
-}
-
-proc centroid {points} {
-    set sum_x 0
-    set sum_y 0
-    foreach point $points {
-        incr sum_x [lindex $point 0]
-        incr sum_y [lindex $point 1]
-    }
-    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-}
-
-proc place_at {inst x y} {
-    set master [$inst getMaster]
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-}
-
-proc load_points {net} {
-    set points {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend points [concat [location_of $iterm] [list $iterm]]
-        }
-    }
-    return $points
-}
-
-# CLOCK GATES AS LEAVES
-# A gate drives its registers directly, as a leaf buffer would: its registers are cut into
-# groups of at most clock_leaf_size within clock_leaf_span, the gate serves the first group
-# and a copy of it, with the same clock, enable and test enable, serves each other group, each
-# at the middle of its registers. In run 024 a gate drove four to five leaf buffers, a stage
-# of about 32 ps at SS that only the gated registers paid.
-set leaf_span [expr {round($clock_leaf_span * $dbu)}]
-set gate_copies 0
-set gates 0
-set gate_master [$db findMaster $clock_leaf_gate]
+# CLOCK GATES AT THEIR REGISTERS
+# A gate placed by its enable logic drove its leaf buffers over up to 25 ps of wire at SS, with
+# 65 to 80 ps of slew at their inputs (run 023). Each gate moves to the middle of its registers
+# before the trees are built, so its leaves gather round it.
+set moved_gates 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
         continue
     }
-    $inst swapMaster $gate_master
-    set master $gate_master
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} {
         continue
     }
-    set points [load_points $net]
-    if {![llength $points]} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [location_of $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0} {
         continue
     }
-    incr gates
-    set index 0
-    foreach group [split_points $points $clock_leaf_size $leaf_span] {
-        if {$index == 0} {
-            set gate $inst
-        } else {
-            set gate [odb::dbInst_create $block $master "[$inst getName]_leaf$index"]
-            foreach iterm [$inst getITerms] {
-                set pin_net [$iterm getNet]
-                if {$pin_net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "GCLK"} {
-                    continue
-                }
-                [$gate findITerm [[$iterm getMTerm] getName]] connect $pin_net
-            }
-            set output [odb::dbNet_create $block "[$net getName]_leaf$index"]
-            $output setSigType CLOCK
-            [$gate findITerm GCLK] connect $output
-            foreach point $group {
-                set iterm [lindex $point 2]
-                $iterm disconnect
-                $iterm connect $output
-            }
-            incr gate_copies
-        }
-        place_at $gate {*}[centroid $group]
-        incr index
-    }
+    set box [$inst getBBox]
+    $inst setLocation [expr {$sum_x / $count - [$box dx] / 2}] [expr {$sum_y / $count - [$box dy] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved_gates
 }
-puts "clock gates: $gates gates, $gate_copies copies, each at the middle of its registers"
+detailed_placement
+puts "clock gates: $moved_gates moved to the middle of their registers"
 
 # TOP OF THE CORE_CLK TREE
 # A root buffer just inside the south edge under the clock pin drives one branch buffer for each
@@ -218,6 +118,18 @@ set clock_net [[$block findBTerm core_clk] getNet]
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y [expr {[$core yMin] + round(2 * $row_height * $dbu)}]
+
+proc make_buffer {name master_name x y input_net} {
+    global block db
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    set output_net [odb::dbNet_create $block ${name}_out]
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $output_net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $output_net
+}
+
 set root_net [make_buffer clock_root $clock_root_buffer $root_x $root_y $clock_net]
 
 set branch_count [llength $clock_branches]
@@ -242,114 +154,272 @@ foreach iterm [$clock_net getITerms] {
     lappend region_sinks($region) $iterm
 }
 
-# BELOW THE BRANCHES
-# Below each branch buffer the tree is built here rather than by the tree builder: leaf buffers,
-# each driving at most clock_leaf_size registers within clock_leaf_span, then levels of mid
-# buffers, each driving at most clock_mid_size loads of the level below within a span that
-# grows with the level, until the branch drives at most clock_mid_size; every buffer stands at
-# the middle of its loads. With about 230 leaves to a branch that is two mid levels, and every
-# register is five cell stages from the clock pin: root, branch, two mid buffers, and its leaf
-# buffer or gate. In run 024 the tree builder left five or six stages, and the sixth set the
-# latest arrival (238.7 ps at SS against about 208 ps for five).
-set mid_span [expr {round($clock_mid_span * $dbu)}]
-set band_urx [expr {[$core xMax] - round($m7_band_east_margin * $dbu)}]
-set band_llx [expr {$band_urx - round([$core dx] * $m7_band_fraction)}]
-set leaf_count 0
-set mid_count 0
+set branch_nets {}
 for {set index 0} {$index < $branch_count} {incr index} {
     set sinks $region_sinks($index)
     if {![llength $sinks]} {
         continue
     }
-    set points [lmap iterm $sinks {concat [location_of $iterm] [list $iterm]}]
-    # A vertical wire over the M7 band runs on M5 at about 1.6 times M7's resistance: in a
-    # trial the trunk to a branch buffer in the band took 51 ps with 153 ps of slew at SS. A
-    # branch whose sinks' middle lies in the band stands just west of it, so that its trunk
-    # keeps to M7 and the branch's own wires cross the band on M6.
-    lassign [centroid $points] x y
-    if {$x > $band_llx && $x < $band_urx} {
-        set x [expr {$band_llx - round($dbu)}]
-    }
-    set branch_net [make_buffer clock_branch_$index $clock_branch_buffer $x $y $root_net]
-    set registers {}
-    set leaves {}
-    set macros {}
-    foreach point $points {
-        set inst [[lindex $point 2] getInst]
-        set master [$inst getMaster]
-        if {[regexp {^clock_macro_} [$inst getName]]} {
-            lappend macros $point
-        } elseif {[$master findMTerm GCLK] ne "NULL"} {
-            lappend leaves $point
-        } else {
-            lappend registers $point
-        }
-    }
-    foreach group [split_points $registers $clock_leaf_size $leaf_span] {
-        lassign [centroid $group] x y
-        set net [make_buffer clock_leaf_${index}_$leaf_count $clock_leaf_buffer $x $y $branch_net]
-        foreach point $group {
-            set iterm [lindex $point 2]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        lappend leaves [list $x $y [[$block findInst clock_leaf_${index}_$leaf_count] findITerm A]]
-        incr leaf_count
-    }
-    # Each level above the leaves groups the loads of the level below, until the branch
-    # drives at most clock_mid_size of them.
-    set level 0
-    while {[llength $leaves] > $clock_mid_size || $level == 0} {
-        set uppers {}
-        foreach group [split_points $leaves $clock_mid_size [expr {$mid_span * ($level + 1)}]] {
-            lassign [centroid $group] x y
-            set name clock_mid${level}_${index}_$mid_count
-            set net [make_buffer $name $clock_mid_buffer $x $y $branch_net]
-            foreach point $group {
-                set iterm [lindex $point 2]
-                $iterm disconnect
-                $iterm connect $net
-            }
-            lappend uppers [list $x $y [[$block findInst $name] findITerm A]]
-            incr mid_count
-        }
-        set leaves $uppers
-        incr level
-    }
-    # A macro's clock pins load its buffer's wire heavily, so the buffer hangs one level above
-    # the leaves, on the output net of the nearest buffer that the branch drives, and the balance
-    # brings it to the registers with a short delay cell. Hung on the branch net in a trial, it
-    # took an 80 ps delay cell and came in 12 ps after the registers.
-    foreach point $macros {
-        lassign $point x y iterm
-        set nearest ""
-        set best 0
-        foreach upper $leaves {
-            set distance [expr {abs([lindex $upper 0] - $x) + abs([lindex $upper 1] - $y)}]
-            if {$nearest eq "" || $distance < $best} {
-                set nearest [[lindex $upper 2] getInst]
-                set best $distance
-            }
-        }
-        $iterm disconnect
-        $iterm connect [[$nearest findITerm Y] getNet]
-    }
+    set sum_x 0
+    set sum_y 0
     foreach iterm $sinks {
-        if {[$iterm getNet] eq $clock_net} {
-            $iterm disconnect
-            $iterm connect $branch_net
-        }
+        lassign [location_of $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
     }
-    puts "clock branch $index: [llength $registers] registers on leaf buffers, [llength $leaves] leaves"
+    set branch_net [make_buffer clock_branch_$index $clock_branch_buffer \
+        [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}] $root_net]
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $branch_net
+    }
+    lappend branch_nets [$branch_net getName]
+    puts "clock branch $index: [llength $sinks] sinks"
 }
-puts "core_clk tree: $leaf_count leaf buffers, $mid_count mid buffers"
 detailed_placement
 
-# TCK
+# GATED BRANCHES
+# Each clock gate's output gets its tree first, deepest gates first, so that the trees above see
+# the delay below every gate and balance the gated registers against the free ones.
+proc gate_depth {inst} {
+    set depth 1
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [set driver [driver_of $net]] ne ""} {
+        set driver_inst [$driver getInst]
+        if {[[$driver_inst getMaster] findMTerm GCLK] ne "NULL"} {
+            incr depth
+            set net [[$driver_inst findITerm CLK] getNet]
+        } elseif {[regexp {^clock_(root|branch)} [$driver_inst getName]]} {
+            set net [[$driver_inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return $depth
+}
+set gated {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL"} {
+            lappend gated [list [gate_depth $inst] [$net getName]]
+        }
+    }
+}
+set gated_nets [lmap entry [lsort -integer -decreasing -index 0 $gated] {lindex $entry 1}]
+set deepest [expr {[llength $gated] ? [lindex [lsort -integer -decreasing -index 0 $gated] 0 0] : 0}]
+puts "[llength $gated_nets] gated clock nets, deepest gate level $deepest"
+
 set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_sink_cluster -sink_clustering_max_diameter $clock_sink_diameter]
+for {set level $deepest} {$level >= 1} {incr level -1} {
+    set nets [lmap entry $gated {expr {[lindex $entry 0] == $level ? [lindex $entry 1] : [continue]}}]
+    clock_tree_synthesis {*}$tree_options -clk_nets $nets
+}
+
+# BRANCHES, ROOT AND TCK
+clock_tree_synthesis {*}$tree_options -clk_nets $branch_nets
+clock_tree_synthesis {*}$tree_options -clk_nets [list [$root_net getName]]
 set tck_net [[$block findBTerm tck] getNet]
 clock_tree_synthesis {*}$tree_options -clk_nets [list [$tck_net getName]]
+
+# STAGES WITH ONE LOAD
+# The builder runs once for each gate, each branch and the root, and each run starts from a
+# root buffer of its own: a gate, a branch buffer or the root then drives one buffer beside it
+# or at the middle of its sinks, which drives the rest. Each such buffer is a stage of 15 to
+# 35 ps at SS that splits no load. With every buffer at its fastest size and its delay cells
+# taken out, the tree of run 022 brought its latest registers in at 287.7 ps, and at 247.9 ps
+# with 306 such buffers taken out too (the tree stage's placement, estimated wires, a probe
+# script outside the flow). A core_clk buffer whose input net has no other
+# load and is driven by a buffer or gate of the tree is taken out, and its loads move to its
+# input net; where it is a branch buffer, the buffer that drives it is taken out instead.
+proc single_load_stages {root_net} {
+    global block
+    set removed 0
+    set pending [list $root_net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set driver [driver_of $net]
+        set driver_inst [expr {$driver eq "" ? "" : [$driver getInst]}]
+        if {[llength $loads] == 1 && $driver_inst ne ""} {
+            set load_inst [[lindex $loads 0] getInst]
+            set load_master [[$load_inst getMaster] getName]
+            set driver_master [[$driver_inst getMaster] getName]
+            if {[string match BUF* $load_master] && ([string match BUF* $driver_master] ||
+                    [[$driver_inst getMaster] findMTerm GCLK] ne "NULL")} {
+                set victim $load_inst
+                if {[regexp {^clock_branch_} [$load_inst getName]] && [string match BUF* $driver_master] &&
+                        ![regexp {^clock_(root|branch)} [$driver_inst getName]]} {
+                    set victim $driver_inst
+                }
+                set input [[$victim findITerm A] getNet]
+                set output [[$victim findITerm Y] getNet]
+                foreach iterm [$output getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm disconnect
+                        $iterm connect $input
+                    }
+                }
+                odb::dbInst_destroy $victim
+                odb::dbNet_destroy $output
+                incr removed
+                if {$victim eq $load_inst} {
+                    # The net now holds the removed buffer's loads; look at it again.
+                    set pending [linsert $pending 0 $input]
+                } else {
+                    # The branch buffer hangs where its driver did; go on below it.
+                    lappend pending [[$load_inst findITerm Y] getNet]
+                }
+                continue
+            }
+        }
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    return $removed
+}
+puts "core_clk tree: [single_load_stages $clock_net] buffers with one load taken out"
+
+# STAGES IN FRONT OF GATES
+# The branch's tree treats a gate as one more register, so a gate hung on a leaf buffer, most
+# often one that drove one or two gates and nothing else: a stage of 16 to 33 ps that only the
+# gated registers pay. Every gate on a leaf buffer moves to the net above it, and a buffer left
+# without loads is taken out.
+proc gate_leaf_stages {} {
+    global block
+    set moves {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        if {$net eq "NULL" || [set driver [driver_of $net]] eq ""} {
+            continue
+        }
+        set leaf [$driver getInst]
+        if {![string match BUF* [[$leaf getMaster] getName]] || [regexp {^clock_(root|branch)} [$leaf getName]]} {
+            continue
+        }
+        lappend moves [list $clock_pin $leaf]
+    }
+    set removed 0
+    foreach move $moves {
+        lassign $move clock_pin leaf
+        set input [[$leaf findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $input
+    }
+    foreach leaf [lsort -unique [lmap move $moves {lindex $move 1}]] {
+        set output [[$leaf findITerm Y] getNet]
+        if {[$output getITermCount] == 1} {
+            odb::dbInst_destroy $leaf
+            odb::dbNet_destroy $output
+            incr removed
+        }
+    }
+    return [list [llength $moves] $removed]
+}
+lassign [gate_leaf_stages] moved_up removed
+puts "core_clk tree: $moved_up gates moved above their leaf buffers, $removed buffers left without loads taken out"
+
+# MACROS ON THE REGISTER TREE
+# Each macro's two clock pins get a buffer of their own, hung on the tree near the macro and
+# balanced with the registers afterwards.
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [$master findMTerm GCLK] eq "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+set leaves {}
+set pending [list $root_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {[drives_registers $output]} {
+            lappend leaves $inst
+        }
+        lappend pending $output
+    }
+}
+puts "[llength $leaves] leaf buffers on the ungated core_clk tree"
+set macro_index 0
+foreach entry $macro_pins {
+    lassign $entry iterm old_net
+    set inst [$iterm getInst]
+    if {[info exists macro_clock_net([$inst getName])]} {
+        $iterm connect $macro_clock_net([$inst getName])
+        continue
+    }
+    # The buffer stands just outside the pin channel, level with the clock pins, since the
+    # macro's clock pins load the wire far more than a buffer's input does.
+    set pin_y 0
+    set pin_count 0
+    foreach pin $macro_clock_pins {
+        set box [[$inst findITerm $pin] getBBox]
+        incr pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr pin_count
+    }
+    # Where another macro's column fills that spot, the buffer stands beside the macro's far
+    # edge and its wire crosses the macro.
+    set master [$db findMaster $clock_macro_buffer]
+    set x [expr {[[$inst getBBox] xMin] - round(($pin_channel + 0.5) * $dbu) - [$master getWidth]}]
+    set y [expr {$pin_y / $pin_count - round($row_height * $dbu / 2)}]
+    foreach other [$block getInsts] {
+        set box [$other getBBox]
+        if {[[$other getMaster] isBlock] && $x >= [$box xMin] && $x <= [$box xMax]} {
+            set x [expr {[[$inst getBBox] xMax] + round($row_height * $dbu)}]
+            break
+        }
+    }
+    set nearest ""
+    set best 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    # The macro's wire is long and its pins heavy, so its buffer hangs one level above the
+    # nearest leaf buffer, beside the buffer that drives that leaf.
+    set input [[$nearest findITerm A] getNet]
+    set parent [driver_of $input]
+    if {$parent ne "" && [string match BUF* [[[$parent getInst] getMaster] getName]] &&
+            ![regexp {^clock_(root|branch)} [[$parent getInst] getName]]} {
+        set input [[[$parent getInst] findITerm A] getNet]
+    }
+    set net [make_buffer clock_macro_$macro_index $clock_macro_buffer $x $y $input]
+    $net setSigType CLOCK
+    $iterm connect $net
+    set macro_clock_net([$inst getName]) $net
+    if {[$old_net getITermCount] == 0 && [$old_net getBTermCount] == 0} {
+        odb::dbNet_destroy $old_net
+    }
+    incr macro_index
+}
+detailed_placement
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays now count from the registers' mean clock arrival.

@@ -158,38 +158,24 @@ lappend fast_libs $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 set corners {ss ff}
 
 # CLOCK TREE SYNTHESIS
-# The core_clk tree is built by flow/cts.tcl: a root, a branch buffer per region, levels of mid
-# buffers, and leaf buffers or clock gates, each gate copied so that it drives one leaf's
-# registers. The tck tree is the tree builder's, with the buffer list and clustering below. The
-# trim and the balance size every cell afterwards.
 set port_buffer BUFx2_ASAP7_75t_R
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_branch_buffer BUFx12f_ASAP7_75t_R
 set clock_macro_buffer BUFx16f_ASAP7_75t_R
-set clock_wire_layer M5
-set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
-set clock_mid_buffer BUFx16f_ASAP7_75t_SL
-set clock_leaf_gate ICGx5p33DC_ASAP7_75t_SL
-set clock_leaf_size 18            ;# registers on one leaf buffer or gate
-set clock_leaf_span 30.0          ;# um, half-perimeter of one leaf's registers
-set clock_mid_size 8              ;# loads on one mid buffer, and on a branch buffer at most
-set clock_mid_span 60.0           ;# um, half-perimeter of the first mid level's loads, and
-                                  ;# that times the level's number above it
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_wire_layer M5
 set clock_sink_cluster 24
 set clock_sink_diameter 30
 set macro_clock_pins {wclk rclk}
 set tck_delay_cell BUFx4_ASAP7_75t_R
 # Delay cells ahead of a clock unit, about 17 to 75 ps at SS on a light load and up to 145 ps in
 # place; the quantile of the units' mean arrivals that they bring the units to; the gap under
-# which a gate stays on its leaf; how far past its gap a unit's cell may reach; and the passes of
-# the balance.
+# which a gate stays on its leaf; and the passes of the balance.
 set clock_balance_cells {BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB2xp67_ASAP7_75t_SL
     BUFx2_ASAP7_75t_R HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_L
     HB4xp67_ASAP7_75t_R}
 set clock_balance_quantile 0.97
 set clock_balance_tolerance 5.0   ;# ps
-set clock_balance_overshoot 3.0   ;# ps
 set clock_balance_passes 2
 # Sizes that the tree's buffers and clock gates may take in the trim (the delay cells keep to
 # their own list), the clock-pin slew at SS that no trim step may exceed unless a cell's loads
