@@ -33,6 +33,7 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 022   GDS, whole sign-off          sign-off       +45.5 ps   0 ps     +8.7 ps    --         0     8,411
 023   GDS, whole sign-off          sign-off       +41.5 ps   0 ps     +9.0 ps    --         0     8,303
 024   GDS, whole sign-off          sign-off       +54.1 ps   0 ps     +8.4 ps    --         0     8,196
+025   GDS, whole sign-off          sign-off       +43.8 ps   0 ps     +8.2 ps    --         0     8,476
 ===== ============================ ============== ========== ======== ========== ========== ===== ============
 
 * 001: first clock tree and global route (``001-cts-route-global.rst``).
@@ -71,3 +72,6 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
   trials on run 022's placement, and the release 1.6 run from a clean clone (``023-clock-tree-stages-signoff.rst``).
 * 024: clock gates at their registers and one level up, macro clock buffers at the macros, six trials on run 023's
   placement, and the release 1.7 run from a clean clone (``024-clock-gates-up-signoff.rst``).
+* 025: the ``core_clk`` tree below the branches built by the flow, every clock gate copied to one leaf, whole
+  sign-off from a clean clone, not kept for its clock power and setup cost; the wide-trunk trials' routes read
+  (``025-own-clock-tree-trial.rst``).
