@@ -509,7 +509,20 @@ edge where the other column fills that spot, and hangs one level above the leaf 
 latest arrival stays open: with every cell at its fastest size the latest group arrives at 231.0 ps at the ECO
 stage. The trunk from the root at the pin to the four region branch buffers takes 28 to 44 ps of it, with 95 to
 133 ps of slew at the branch inputs, and the latest branch, 163 um from the pin, sets the arrival of every group. A
-trunk routed at twice the width and spacing did not bring it in.
+trunk given a rule of twice the width and spacing read 242.3 ps, but its routes carried the tree builder's rule of the
+default width with double spacing instead (run record 025), so no wider trunk was drawn.
+
+Another design was built and signed off after release 1.7 (run 025) and not kept. The flow built the tree below the
+branch buffers itself: every clock gate copied so that each copy drove the registers of one leaf (156 gates and 493
+copies), the other registers under leaf buffers of at most 18, and two levels of mid buffers of at most 8 loads, so
+that every register was five cell stages from the pin; a branch buffer whose sinks lay in the M7 band stood west of
+it, since a vertical trunk over the band runs on M5; and the unit balance took the longest delay cell within the gap
+plus 3 ps rather than the nearest. It read a latest arrival of 231.1 ps and a skew of 16.7 ps, but the clock power
+rose from 4.45 to 7.31 mW, setup at SS fell from +54.1 to +43.8 ps and the placed cells rose by 420, while the target
+stayed missed. The balance's new choice alone, on this tree, read 233.1 ps routed and cost 18 ps of setup at the ECO
+stage on an input path, and was not kept either (run record 025). The root and trunk take about 70 ps to the branch
+inputs in every design tried, and a trunk of lower resistance has never been drawn: the routes of the wide-wire
+trials carried the default width on every segment (run record 025).
 
 Vt
 ~~
