@@ -210,7 +210,9 @@ reset alone effect
             wait slots, credit counters, configuration and BIST engine, so writes not yet at the east ports are lost,
             lookups are cancelled and a running BIST is aborted with its status cleared. The ready outputs,
             ``eg_active`` and every valid output are low from the first edge after the fall until at least the
-            second edge after the rise. The TAP is untouched.
+            second edge after the rise. The TAP is untouched. ``rst_n`` must be held low for at least one
+            ``core_clk`` period, because it clears two separate synchronizers (the core reset and the copy for
+            the east-port controls), and a shorter pulse can clear one and not the other.
 ``trst_n``  puts the TAP in Test-Logic-Reset with IDCODE selected and clears the run bit. The core keeps running, and a
             running BIST finishes and keeps its status, which the TAP shows again four ``tck`` periods after
             ``trst_n`` rises.

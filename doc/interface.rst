@@ -43,7 +43,7 @@ port           dir   width meaning
 ``in_stream``  in    4     stream tag
 ============== ===== ===== =====================================================================
 
-``in_ready`` comes from a register and does not depend on ``in_valid`` in the same cycle. It is low while fewer than three entries are free, while a configuration packet or a BIST start is waiting, and in the cycle after a configuration packet is accepted. A beat with no byte enabled is accepted and has no effect. A beat whose line address is all ones (``in_addr[45:6]`` = ``40'hff_ffff_ffff``) is a configuration packet and is consumed by the block (see Configuration).
+``in_ready`` comes from a register and does not depend on ``in_valid`` in the same cycle. ``in_valid`` may fall before its transfer, and nothing is then taken. ``in_ready`` is low when the entries that are sure to be free cannot take both the write in stage I1 and one beat in the ingress register (I0), so at most one accepted beat waits for an entry. It is also low while a configuration packet or a BIST start is waiting, and in the cycle after a configuration packet is accepted. A beat with no byte enabled is accepted and has no effect, also at the configuration line address. Any other beat whose line address is all ones (``in_addr[45:6]`` = ``40'hff_ffff_ffff``) is a configuration packet and is consumed by the block (see Configuration).
 
 Egress (east edge)
 ~~~~~~~~~~~~~~~~~~
@@ -82,6 +82,8 @@ port               dir   width meaning
 ``rs_rsp_id``      out   8     id of the lookup answered
 ``rs_rsp_status``  out   2     0 released, 1 hit, 2 blocked
 ================== ===== ===== =================================================================
+
+``rs_req_valid`` may fall before its transfer, and nothing is then taken.
 
 Writes
 ------
@@ -155,7 +157,7 @@ pending entry, a wait slot free                  ``hit`` (1); later ``released``
 pending entry, all eight wait slots taken        ``blocked`` (2), once; the fabric retries later
 ================================================ ======================================================================
 
-A hit or a blocked lookup requests a flush of the tail that it found. When that tail leaves while the lookup is being resolved, the lookup still takes a wait slot (or is answered ``blocked`` when none is free), and its ``released`` response can follow the ``hit`` at once. The id of a hit stays in use until its ``released`` response, so a hit lookup gets exactly two responses and every other lookup exactly one. Responses for one id keep their order. Responses for different ids come in no fixed order, but wait-slot responses and queued responses take turns. Not counting cycles in which ``rs_rsp_ready`` is low, a lookup's first response is offered within 24 cycles of its acceptance, and the ``released`` response of a hit within 24 cycles of the cycle in which the line that it found is at the east ports. ``rs_rsp_id`` and ``rs_rsp_status`` hold their values while ``rs_rsp_valid`` is low and while a response waits for ``rs_rsp_ready``. ``rs_req_ready`` falls when the response queue cannot take a lookup's responses.
+A hit or a blocked lookup requests a flush of the tail that it found. When that tail leaves while the lookup is being resolved, the lookup still takes a wait slot (or is answered ``blocked`` when none is free), and its ``released`` response can follow the ``hit`` at once. The id of a hit stays in use until its ``released`` response, so a hit lookup gets exactly two responses and every other lookup exactly one. A hit holds its wait slot until its ``released`` response is offered. The slot is free again for a lookup accepted in cycle ``a`` when that response is first offered in cycle ``a + 3`` or earlier. Responses for one id keep their order. Responses for different ids come in no fixed order, but wait-slot responses and queued responses take turns. Not counting cycles in which ``rs_rsp_ready`` is low, a lookup's first response is offered within 24 cycles of its acceptance, and the ``released`` response of a hit within 24 cycles of the cycle in which the line that it found is at the east ports. ``rs_rsp_id`` and ``rs_rsp_status`` hold their values while ``rs_rsp_valid`` is low and while a response waits for ``rs_rsp_ready``. ``rs_req_ready`` falls when the response queue cannot take a lookup's responses.
 
 A fall of ``eg_active`` (a core reset) cancels every lookup that has been accepted and not fully answered. The fabric must free those ids, and send the lookups again after ``eg_active`` rises.
 
@@ -179,7 +181,7 @@ A write that is held behind a stall (``in_ready`` low after its acceptance) is o
 Configuration
 -------------
 
-A configuration packet is a beat to line address all ones. Each field is written only when all of its bytes are enabled, and other bytes are ignored. The packet is a barrier: it waits in the ingress, with every pending entry flushed and ``in_ready`` low, until every entry has drained, and then takes effect. Writes accepted after it use the new values.
+A configuration packet is a beat to line address all ones with at least one byte enabled. Each field is written only when all of its bytes are enabled, and other bytes are ignored. The packet is a barrier: it waits in the ingress, with every pending entry flushed and ``in_ready`` low, until every entry has drained, and then takes effect. Writes accepted after it use the new values.
 
 ======== ======= ====== ======================= ==========================================================
 bytes    field   width  reset value             meaning
@@ -221,7 +223,8 @@ reset             effect
 ``rst_n``         clears every entry, wait slot, credit counter, the configuration and the BIST engine (a running
                   BIST is aborted and its status cleared). ``in_ready``, ``rs_req_ready``, ``eg_active`` and every
                   valid output are low from the first ``core_clk`` edge after ``rst_n`` falls until at least the second edge
-                  after it rises. Outstanding lookups are cancelled. The TAP is not affected.
+                  after it rises. Outstanding lookups are cancelled. The TAP is not affected. ``rst_n`` must be
+                  held low for at least one ``core_clk`` period.
 ``trst_n``        resets the TAP controller to Test-Logic-Reset and selects IDCODE. A running BIST and its status
                   are not affected, and the core keeps running.
 ================= ==================================================================================================
@@ -257,7 +260,7 @@ bit    name          meaning
 10:2   fail          bit ``2+k`` set: macro ``k`` failed (0 to 7 data, 8 byte mask)
 ====== ============= =================================================================
 
-The status reads zero after a core reset and while a run is in progress. A start while a run is in progress is ignored.
+The status reads zero after a core reset and while a run is in progress. A run is in progress until the edge that sets its status, and a rise of the run bit that the core sees before that edge is ignored. The core sees a change of the run bit at the second or third ``core_clk`` edge after it.
 
 BIST sequence
 ~~~~~~~~~~~~~

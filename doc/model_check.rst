@@ -34,7 +34,7 @@ These choices were made while writing the models. They are also the rules that t
 
 * A write is ordered in I1. The fields that a write in I1 reads (valid, line address, tail, open, stream youngest and links) are written at the end of I1, and only the byte mask and data at the end of I2. A full line is detected after I2.
 * A link is satisfied when its predecessor is issued at D0. A link whose predecessor is issued in the cycle that the link is decided or written is stored as satisfied. In the message model the issue also clears a link still held between order and record.
-* A lookup waits for completion, not issue. A lookup whose target completes in its L1 or L2 cycle gets ``hit`` and then ``released`` at once, without taking the slot.
+* A lookup waits for completion, not issue. A lookup whose target completes in its L1 or L2 cycle is released at once (after its ``hit`` in the message model). Both models release it without taking the slot, and differ there from the design, which takes a wait slot for it as for any hit, or answers ``blocked`` when none is free.
 * L1 compares the lookup with the chain tails and requests a flush of the tail that it finds. L2 looks only at the write now in I2, which was in I1 during L1 and is ordered first. If that write is to the same line, the lookup waits on its entry and flushes it. Writes then in I0 or I1 are ordered after the lookup and are not looked at.
 * An entry that the write in I1 or I2 targets is not eligible at D0, and flush requests raised in a cycle are dropped for an entry freed in that cycle.
 * The timeout and the capacity flush are modelled as a flush of any one open entry in any cycle, which covers every timeout value. Strict-stream flushes pass back one stream link per cycle.
@@ -43,7 +43,7 @@ These choices were made while writing the models. They are also the rules that t
 Left out
 --------
 
-The configuration packet and its barrier, BIST start, combining disabled, resets, credit counters, the response queue and ``rs_req_ready``, the timer and capacity threshold values, and fairness of the round-robin choice are not modelled. The I0 and L0 registers are left out, since they only delay a request and the order point lies at I1 and L1. The pipeline model keeps at most one lookup between L1 and its release, and ``blocked`` is covered by the message model only. The pipeline model takes 3 cycles from D0 to the ports, as the design does.
+The configuration packet and its barrier, BIST start, combining disabled, resets, credit counters, the response queue and ``rs_req_ready``, the timer and capacity threshold values, and fairness of the round-robin choice are not modelled. The I0 and L0 registers are left out, since they only delay a request and the order point lies at I1 and L1. The pipeline model keeps at most one lookup between L1 and its release, and ``blocked`` is covered by the message model only. The pipeline model also leaves out the bypass by which a lookup's flush request in L2 closes its entry to the write in I1 in the same cycle. The pipeline model takes 3 cycles from D0 to the ports, as the design does.
 
 Results
 -------
@@ -79,4 +79,4 @@ Each case below is a trace that rumur printed, written as a sequence a testbench
 
 **R3, messages.** Write A (stream 0, line X) is ordered and recorded in entry 0. Write B (stream 1, line X) is ordered, allocates entry 1 behind entry 0 and flushes it. Entry 0 is issued before B's record, so without the fix B's record stores a waiting link to an entry that has already been issued. Entry 0 then completes, and B's link names a free entry.
 
-**Order point, pipeline.** Cycle 1: write A (stream 0, line X) is in I1 and allocates entry 0, and a lookup of X is in L1. Cycle 2: the lookup resolves against A in L2 and waits on entry 0, and write B (stream 0, line X), accepted one cycle after the lookup, is in I1. Entry 0 is still open at the start of cycle 2, so B merges into it, and the lookup is released only after B has left. This breaks no ordering rule, since the release only comes later than needed. It does contradict the order-point table of the interface specification, which says that such a write is not seen and allocates behind the tail that the lookup flushed. Either the table allows this case, or the tracker blocks a merge in I1 into the entry that L2 resolves to, which is a bypass the plan does not state. Until that is settled, the variant is expected to report this case.
+**Order point, pipeline.** Cycle 1: write A (stream 0, line X) is in I1 and allocates entry 0, and a lookup of X is in L1. Cycle 2: the lookup resolves against A in L2 and waits on entry 0, and write B (stream 0, line X), accepted one cycle after the lookup, is in I1. Entry 0 is still open at the start of cycle 2, so B merges into it, and the lookup is released only after B has left. This breaks no ordering rule, since the release only comes later than needed, but the design does otherwise. The plan states the bypass (section Bypasses and hazards): the lookup's flush request from L2 closes entry 0 to B in cycle 2, so B allocates entry 1 behind entry 0, as the order-point table of the interface specification says. The variant is expected to report this case because the pipeline model lacks that bypass.

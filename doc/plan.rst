@@ -14,7 +14,7 @@ Design
 ============== ================================= ===========================================================================
 unit           module                            contents
 ============== ================================= ===========================================================================
-ingress        ``wcb_ingress``                   skid buffer, I0 to I2 registers, configuration decode and registers
+ingress        ``wcb_ingress``                   I0 to I2 registers, ``in_ready``, configuration decode and registers
 address match  ``wcb_match``                     line address of every entry, write compare and lookup compare
 entry state    ``wcb_entry``                     valid, stream, byte mask flops, full and flush flags, per-entry clock gate
 ordering       ``wcb_order``                     line and stream links, tails, flush triggers and propagation, eligibility
@@ -73,7 +73,9 @@ Stalls
 ~~~~~~
 
 * The write path stalls only at I0. A beat leaves I0 only while an entry is sure to be free for it in I1 (two free, or one
-  with I1 empty), so I1 and I2 never stall. The skid buffer takes the beat accepted in the cycle that ``in_ready`` falls.
+  with I1 empty), so I1 and I2 never stall. ``in_ready`` is registered from the same test made one cycle ahead, with
+  the write then in I1 counted as an allocation, so it is high only when the beat in I0 is sure to leave. A beat
+  accepted while it is high therefore finds I0 empty, and no buffer is needed ahead of I0.
 * A configuration packet waits in I0 until every entry is free and I1, I2 and D0 to D2 are empty.
 * Nothing from D0 on can stall. D0 issues nothing when no entry is eligible or a credit is missing, so lines leave
   the east ports in D0 order.
@@ -126,10 +128,11 @@ predecessor and no flush request, in round-robin order.
 Configuration
 -------------
 
-A configuration packet is decoded in I0 from the line address all ones. It requests the flush of every entry, holds I0 and
-``in_ready`` low, and takes effect at the end of the cycle in which every entry is free and I1, I2 and D0 to D2 are empty.
-The fields, their byte positions and reset values are in the interface specification, section Configuration. A packet
-already in I0 when BIST starts takes effect first, because the BIST engine waits for I0 to be empty too.
+A configuration packet is decoded in I0 from the line address all ones and at least one enabled byte. It requests the
+flush of every entry, holds I0 and ``in_ready`` low, and takes effect at the end of the cycle in which every entry is
+free and I1, I2 and D0 to D2 are empty. The fields, their byte positions and reset values are in the interface
+specification, section Configuration. A packet already in I0 when BIST starts takes effect first, because the BIST
+engine waits for I0 to be empty too.
 
 Resets
 ------
@@ -284,7 +287,7 @@ a review finding or a failing test, stated in its commit, and must fit this outl
 ======================== ======= =============================================================================
 region (west to east)    x (um)  contents
 ======================== ======= =============================================================================
-ingress                  0-12    skid buffer, I0 register, configuration
+ingress                  0-12    I0 register, ``in_ready``, configuration
 entry array              12-70   address match, entry state, ordering tracker, I1 and I2 registers
 macro columns            70-93   pin channel and west column (mask, data 0 to 3), pin channel and east column
                                  (data 4 to 7)
