@@ -167,10 +167,14 @@ run                             cycles  content
                                         the cancelled id sent again; ``rst_n`` three more times while full lines
                                         of many streams leave one a cycle; 600 lines after; ``trst_n`` alone in
                                         traffic
-``+test=tap``                   12,200  Capture-IR, IDCODE after ``trst_n`` and by instruction, BYPASS and an
+``+test=tap``                   18,900  Capture-IR, IDCODE after ``trst_n`` and by instruction, BYPASS and an
                                         unused code; a run with traffic; ``trst_n`` alone in traffic, status kept;
                                         ``trst_n`` during a run; ``rst_n`` during a run (status cleared, a run bit
-                                        left at 1 starts nothing, the next 0 then 1 starts a run)
+                                        left at 1 starts nothing, the next 0 then 1 starts a run); with six open
+                                        lines on a strict stream, a 1 updated and ``tck`` held low after the
+                                        falling edge in Update-DR for 5,000 cycles: both readies low within 5
+                                        cycles of that edge, the lines out and the run over while ``tck`` is
+                                        still stopped, then status 003
 ``+test=bist``                  3,300   timeout ffff with 21 open lines, BIST started through the TAP: the open
                                         line must leave within 100 cycles (R7), the run must end, status 003, no
                                         beat or lookup taken during the run while 61 beats and 13 lookups are

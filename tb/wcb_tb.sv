@@ -81,6 +81,7 @@ module wcb_tb;
   real  scene_ns = 0.5;
   logic core_clk = 1'b0;
   logic tck = 1'b0;
+  bit   tck_stopped = 1'b0;   // tck held low from its next falling edge
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -94,6 +95,7 @@ module wcb_tb;
   initial begin
     #7.37;
     forever begin
+      wait (!tck_stopped);
       tck = 1'b1;
       #10.0;
       tck = 1'b0;
@@ -190,6 +192,8 @@ module wcb_tb;
   localparam int        CREDIT_SLACK = 4;         // credits that may be in flight inside the block
   localparam int        TIMER_MIN = 4;            // acceptance plus timeout to the earliest timed-out line
   localparam int        RESPONSE_LIMIT = 24;      // lookup acceptance or line departure to its response
+  localparam int        RUN_BIT_EDGES = 5;        // run bit seen by the third edge, then start and ready registers
+  localparam int        MARCH_LIMIT = 900;        // March C- run, under 1 us
   localparam bit [31:0] IDCODE = 32'h0C5E_A001;
 
   // BENCH STATE
@@ -2234,6 +2238,121 @@ module wcb_tb;
     bist_wait_done(6000, status);
     expect_status(status, 11'h003, "run after the aborted one");
     random_traffic(300);
+    wait_idle("traffic after the last run");
+
+    // a run started with tck stopped in Update-DR
+    trst_n = 1'b0;
+    #(30.0);
+    trst_n = 1'b1;
+    test_tap_update_stop();
+  endtask
+
+  // TCK STOPPED IN UPDATE-DR
+  // The run bit is loaded at the falling edge of tck in Update-DR, so a run must start and
+  // finish while tck is held low after that edge.
+  function automatic void check_ready_stop(string name, int fall, int low, int high, int bound);
+    if (low < 0) begin
+      fail($sformatf("%s never fell while tck was held low after the falling edge in Update-DR of BIST_START (edge %0d), which loads the run bit with 1",
+                     name, fall));
+      return;
+    end
+    if (low - fall > RUN_BIT_EDGES)
+      fail($sformatf("%s fell at edge %0d, %0d edges after the falling tck edge in Update-DR, over %0d",
+                     name, low, low - fall, RUN_BIT_EDGES));
+    if (high < 0)
+      fail($sformatf("%s low from edge %0d to the end of the tck stop: the BIST run did not finish", name, low));
+    else if (high - fall > bound)
+      fail($sformatf("%s rose again at edge %0d, %0d edges after the falling tck edge, over %0d",
+                     name, high, high - fall, bound));
+  endfunction
+
+  task automatic test_tap_update_stop();
+    int        lines = 6;
+    int        stop_cycles = 5000;
+    bit [63:0] value;
+    bit [10:0] status;
+    bit [39:0] base;
+    bit        unused;
+    int        first_seq, fall, in_low, in_high, rs_low, rs_high, drain_bound;
+
+    // open partial lines on one strict stream, timeout ffff
+    send_config(-1, 16'hffff, -1);
+    base = {8'h98, 32'($urandom)};
+    first_seq = writes.size();
+    for (int i = 0; i < lines; i++)
+      send(base + 40'(i), bytes_mask(8 * i, 8), 4'd3);
+    wait_ingress();
+
+    // BIST_START selected with the run bit at 0
+    tap_idle(2);
+    tap_read_idcode("after trst_n");
+    tap_instruction(4'h4);
+    tap_data(1, 64'h0, value);
+    if (value[0] !== 1'b0)
+      fail("BIST_START captured a run bit of 1 after trst_n");
+    tick(8);
+    for (int i = first_seq; i < writes.size(); i++)
+      if (writes[i].leave != -1)
+        fail($sformatf("%s left before the BIST start, with timeout ffff", describe_write(i)));
+
+    // a 1 shifted in and updated, then tck held low after the falling edge in Update-DR
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b1, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tck_stopped = 1'b1;
+    @(negedge tck);
+    fall = cycle;
+    if (in_ready !== 1'b1 || rs_req_ready !== 1'b1)
+      fail("in_ready or rs_req_ready already low at the falling tck edge in Update-DR");
+
+    // the run starts, drains and finishes with tck low
+    in_low = -1;
+    in_high = -1;
+    rs_low = -1;
+    rs_high = -1;
+    repeat (stop_cycles) begin
+      tick();
+      if (in_low < 0 && in_ready !== 1'b1)
+        in_low = cycle;
+      else if (in_low >= 0 && in_high < 0 && in_ready === 1'b1)
+        in_high = cycle;
+      if (rs_low < 0 && rs_req_ready !== 1'b1)
+        rs_low = cycle;
+      else if (rs_low >= 0 && rs_high < 0 && rs_req_ready === 1'b1)
+        rs_high = cycle;
+    end
+    $display("tck stopped at edge %0d: in_ready low at edge %0d, high again at edge %0d", fall, in_low, in_high);
+
+    // A BIST start flushes the strict chain at once, and its newest line has lines - 1 older.
+    drain_bound = RUN_BIT_EDGES + DRAIN_LIMIT + 2 * (lines - 1);
+    check_ready_stop("in_ready", fall, in_low, in_high, drain_bound + MARCH_LIMIT);
+    check_ready_stop("rs_req_ready", fall, rs_low, rs_high, drain_bound + MARCH_LIMIT);
+    for (int i = first_seq; i < writes.size(); i++) begin
+      if (writes[i].leave < 0 || writes[i].leave - fall > drain_bound) begin
+        fail($sformatf("%s not drained within %0d edges of the falling tck edge at %0d", describe_write(i),
+                       drain_bound, fall));
+        break;
+      end
+      if (in_high >= 0 && writes[i].leave >= in_high) begin
+        fail($sformatf("%s left after the ingress resumed at edge %0d", describe_write(i), in_high));
+        break;
+      end
+    end
+
+    // tck restarts into Run-Test/Idle, and the run is over
+    tms = 1'b0;
+    tdi = 1'b0;
+    tick();
+    tck_stopped = 1'b0;
+    @(posedge tck);
+    tap_data(1, 64'h1, value);
+    if (value[0] !== 1'b1)
+      fail("BIST_START captured a run bit of 0 after the update with tck stopped");
+    tap_instruction(4'h5);
+    tap_read_status(status);
+    expect_status(status, 11'h003, "run with tck stopped after Update-DR");
   endtask
 
   // BIST WITH AN OPEN LINE AND THE LONGEST TIMEOUT
