@@ -171,14 +171,14 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset selects IDCODE, and Capture-IR loads
-``4'b0001``. Data shift in at ``tdi`` and out at ``tdo``, least significant bit first. Boundary scan belongs to the
-chip-level TAP.
+``4'b0001``. The instruction and the run bit are loaded on the falling edge of ``tck`` in Update-IR and Update-DR. Data
+shift in at ``tdi`` and out at ``tdo``, least significant bit first. Boundary scan belongs to the chip-level TAP.
 
 ============= ========== ========== ===================================================================================
 instruction   code       register   use
 ============= ========== ========== ===================================================================================
 IDCODE        ``4'h1``   32 bits    reads ``32'h0C5E_A001``
-BIST_START    ``4'h4``   1 bit      the run bit, loaded at Update-DR. A BIST run starts when it changes from 0 to 1
+BIST_START    ``4'h4``   1 bit      the run bit. A BIST run starts when it changes from 0 to 1
 BIST_STATUS   ``4'h5``   11 bits    captures the BIST status register. Update-DR has no effect
 BYPASS        ``4'hf``   1 bit      bypass. Every other code also selects BYPASS
 ============= ========== ========== ===================================================================================

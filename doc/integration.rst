@@ -266,14 +266,15 @@ BIST through the TAP
 --------------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads ``4'b0001``, Test-Logic-Reset selects
-IDCODE, and data shift least significant bit first. ``tdo`` has no three-state output and is driven low outside
-Shift-IR and Shift-DR. Boundary scan belongs to the die's own TAP.
+IDCODE, and data shift least significant bit first. The instruction and the run bit are loaded on the falling edge of
+``tck`` in Update-IR and Update-DR, and hold while ``tck`` is stopped low. ``tdo`` has no three-state output and is
+driven low outside Shift-IR and Shift-DR. Boundary scan belongs to the die's own TAP.
 
 ============= ========== ========== ====================================================
 instruction   code       register   use
 ============= ========== ========== ====================================================
 IDCODE        ``4'h1``   32 bits    reads ``32'h0C5E_A001``
-BIST_START    ``4'h4``   1 bit      the run bit, loaded at Update-DR
+BIST_START    ``4'h4``   1 bit      the run bit
 BIST_STATUS   ``4'h5``   11 bits    captures the status below, Update-DR has no effect
 BYPASS        ``4'hf``   1 bit      bypass, also selected by every code not listed
 ============= ========== ========== ====================================================

@@ -234,7 +234,7 @@ A beat or lookup offered in the cycle in which ``rst_n`` falls can be taken, and
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads ``4'b0001``. Test-Logic-Reset selects IDCODE. Boundary scan belongs to the chip-level TAP.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads ``4'b0001``. The instruction is loaded on the falling edge of ``tck`` in Update-IR, and Test-Logic-Reset selects IDCODE. Boundary scan belongs to the chip-level TAP.
 
 ============ ========== ======== ==================================================================================
 instruction  code       register meaning
@@ -247,7 +247,7 @@ BYPASS       ``4'hf``   1 bit    bypass; every other code also selects BYPASS
 
 Data shifts in at ``tdi`` and out at ``tdo`` least significant bit first.
 
-The run bit is loaded at Update-DR of BIST_START and cleared by Test-Logic-Reset and ``trst_n``. A run starts when the core sees the bit change from 0 to 1, so another run needs a 0 and then a 1. After a core reset the core waits to see the bit at 0 before it accepts a start, so a bit left at 1 never starts a run by itself.
+The run bit is loaded on the falling edge of ``tck`` in Update-DR of BIST_START and cleared by Test-Logic-Reset and ``trst_n``. It holds while ``tck`` is stopped low, so a run can start with ``tck`` stopped in Update-DR. A run starts when the core sees the bit change from 0 to 1, so another run needs a 0 and then a 1. After a core reset the core waits to see the bit at 0 before it accepts a start, so a bit left at 1 never starts a run by itself.
 
 BIST status register
 ~~~~~~~~~~~~~~~~~~~~

@@ -188,8 +188,9 @@ BIST_STATUS   4'h5   11      the filtered status (see Crossings)        none
 BYPASS        4'hf   1       0                                          none
 ============= ====== ======= ========================================== ===============================================
 
-Every code not listed selects BYPASS. IDCODE holds version 0, part number ``16'hC5EA``, manufacturer field zero and
-bit 0 set. Boundary scan belongs to the chip-level TAP.
+The instruction and the run bit are loaded on the falling edge of ``tck`` in Update-IR and Update-DR, as IEEE 1149.1
+requires. Every code not listed selects BYPASS. IDCODE holds version 0, part number ``16'hC5EA``, manufacturer field
+zero and bit 0 set. Boundary scan belongs to the chip-level TAP.
 
 ``tdo`` is launched on the falling edge of ``tck`` and its output delay is 40% of the period from the rising edge, so it
 has 2 ns at 50 MHz and 1 ns in shift and capture at 10 ns. The inputs have 60% of the period, 12 ns and 6 ns.
@@ -200,8 +201,9 @@ Scan
 * Full scan in 16 chains whose lengths differ by at most 10 flops, stitched in placement order after the first global
   placement. Scan flops replace flops after the floorplan.
 * A lockup latch goes where a chain crosses between region branches of the clock tree and where it enters the ``tck``
-  flops. The rising-edge ``tck`` flops sit at the end of one chain behind a lockup latch. The falling-edge ``tdo`` flop
-  is the last element of that chain, so no chain passes from a falling-edge flop into a rising-edge one.
+  flops. The rising-edge ``tck`` flops sit at the end of one chain behind a lockup latch. The falling-edge ``tck`` flops
+  (instruction, run bit and ``tdo``) follow them, with ``tdo`` last, so no chain passes from a falling-edge flop into a
+  rising-edge one.
 * No chain ends on a synchronizer's first stage. That stage can go metastable in functional use, and a chain's last flop
   drives a ``scan_out`` port.
 * ``scan_mode`` makes the reset synchronizer pass ``rst_n`` straight through and holds the BIST start low. ``scan_en`` is

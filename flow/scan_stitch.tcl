@@ -128,7 +128,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # TAIL
 # Rising-edge registers come first, and the falling-edge ones take their data half a cycle late
-# at the very end. The lockup latch on the way in holds the data for the first of them.
+# at the very end. The lockup latch on the way in holds the data for the first of them. The tdo
+# register ends the tail.
 set tail {}
 set tail_chain -1
 if {[dict size $tail_groups]} {
@@ -146,9 +147,18 @@ if {[dict size $tail_groups]} {
             if {![llength $names]} {
                 continue
             }
-            set start [nearest $entry $names]
-            set path [shorten_path [list $start {*}[sort_by y [lsearch -all -inline -exact -not $names $start]] $exit]]
-            lappend tail {*}[lrange $path 0 end-1]
+            set ends [lmap name $names {expr {[string match $chain_last_pattern [plain_name $name]] ? $name : [continue]}}]
+            if {[llength $ends] == 1 && [llength $names] > 1} {
+                set last [lindex $ends 0]
+                set names [lsearch -all -inline -exact -not $names $last]
+                set start [nearest $entry $names]
+                set path [shorten_path [list $start {*}[sort_by y [lsearch -all -inline -exact -not $names $start]] $last]]
+                lappend tail {*}$path
+            } else {
+                set start [nearest $entry $names]
+                set path [shorten_path [list $start {*}[sort_by y [lsearch -all -inline -exact -not $names $start]] $exit]]
+                lappend tail {*}[lrange $path 0 end-1]
+            }
             set entry [lindex $tail end]
         }
     }

@@ -107,6 +107,7 @@ set scan_mux_master AO22x1_ASAP7_75t_R
 set scan_en_inverter INVx2_ASAP7_75t_R
 set lockup_master DLLx1_ASAP7_75t_R
 set sync_first_stage_pattern {*stage1_q*}
+set chain_last_pattern {u_tap.tdo*}   ;# drives tdo, so its chain's scan output shares the tdo register
 set scan_crossing_penalty 20.0     ;# um charged for a step between clock branches
 set scan_neighbours 8
 set scan_leaf_penalty 10.0         ;# um charged for a step between clock leaves, once the tree is built,

@@ -72,20 +72,25 @@ module wcb_tap (
   end
 
   // INSTRUCTION REGISTER
+  // The shift stage moves on the rising edge of tck. The instruction is loaded on the falling
+  // edge in Update-IR and Test-Logic-Reset, as IEEE 1149.1 requires, so that a tck stopped low
+  // there still leaves the new instruction in force.
   always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+    if (!trst_n)
       ir_shift <= '0;
+    else if (state == CAPTURE_IR)
+      ir_shift <= 4'b0001;
+    else if (state == SHIFT_IR)
+      ir_shift <= {tdi, ir_shift[3:1]};
+  end
+
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n)
       instruction <= IR_IDCODE;
-    end
-    else begin
-      case (state)
-        TEST_LOGIC_RESET: instruction <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift <= 4'b0001;
-        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR:        instruction <= ir_shift;
-        default:          ;
-      endcase
-    end
+    else if (state == TEST_LOGIC_RESET)
+      instruction <= IR_IDCODE;
+    else if (state == UPDATE_IR)
+      instruction <= ir_shift;
   end
 
   // STATUS FILTER
@@ -126,7 +131,8 @@ module wcb_tap (
   end
 
   // RUN BIT
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Loaded on the falling edge in Update-DR, like the instruction.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       bist_run <= 1'b0;
     else if (state == TEST_LOGIC_RESET)
