@@ -170,16 +170,33 @@ proc balance_clock_units {stage} {
     set before "[format %.1f [lindex $means 0]] to [format %.1f [lindex $means end]]"
 
     # One table for the units behind a leaf or macro buffer and one for the gates, each measured
-    # on a unit that has no delay cell yet.
+    # on a unit that has no delay cell yet. Where every unit of a kind has one, as can happen at
+    # the ECO stage, one unit's cell is taken out for the measurement and put back.
     foreach kind {leaf gate} {
+        set free ""
+        set held ""
         foreach unit $units {
-            if {[lindex $unit 0] eq $kind && [llength [lindex $unit 3]] == 0 &&
-                [clock_balance::delay_cell [lindex $unit 1]] eq ""} {
-                set table($kind) [clock_balance::measure $unit $clock_balance_cells]
+            if {[lindex $unit 0] ne $kind || [llength [lindex $unit 3]]} {
+                continue
+            }
+            if {[clock_balance::delay_cell [lindex $unit 1]] eq ""} {
+                set free $unit
                 break
             }
+            if {$held eq ""} {
+                set held $unit
+            }
         }
-        if {![info exists table($kind)]} {
+        if {$free ne ""} {
+            set table($kind) [clock_balance::measure $free $clock_balance_cells]
+        } elseif {$held ne ""} {
+            set input [lindex $held 1]
+            set cell [clock_balance::delay_cell $input]
+            set master [[$cell getMaster] getName]
+            clock_balance::remove $input $cell
+            set table($kind) [clock_balance::measure $held $clock_balance_cells]
+            clock_balance::insert $input $master
+        } else {
             set table($kind) [lmap cell $clock_balance_cells {list $cell 0.0}]
         }
         puts "clock balance $stage: $kind delays [join [lmap entry $table($kind) {format {%s %.1f} {*}$entry}] {, }]"
