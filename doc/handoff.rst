@@ -48,8 +48,8 @@ south   TAP, ``scan_``, ``core_clk``, ``rst_n``          M5       41
 ``VDD`` and ``VSS`` are pins on the M9 straps, 2 um wide and alternating, where the die's bumps land on a 50 um pitch.
 
 M1 to M6, M8, M9 and the implant layers are obstructed over the whole block. M7 is obstructed everywhere except the band
-kept for the die's fabric spine, from x = 77.336 um to x = 115.424 um over the full height, a third of the core width. The
-band holds no metal of the block. The layout itself carries an M7 obstruction over the band, which kept the block's router
+kept for the die's fabric spine, from x = 75.808 um to x = 115.424 um over the full height. That is 619 of the 1,853 M7
+tracks over the outline, a third of them and one more. The band holds no metal of the block. The layout itself carries an M7 obstruction over the band, which kept the block's router
 out of it. The abstract script takes that obstruction off and puts obstructions on either side of the band instead,
 because a copy of it in the abstract would close the band to the die's router too.
 

@@ -63,9 +63,9 @@ Layers and the M7 band
 ----------------------
 
 Signals are routed on M2 to M7. The supplies use M1 and M2 rails, straps on M5, M6 and M7, and a mesh on M8 and M9. A
-north-south band of M7 from x 77.336 to 115.424 um over the full height (38.088 um, one third of the core width) is
-kept for the die's fabric spine. It lies east of the macro columns and holds no metal of the block, power vias included
-(the project's floorplan check, run 024).
+north-south band of M7 from x 75.808 to 115.424 um over the full height (39.616 um, 619 of the 1,853 M7 tracks over the
+outline, a third and one more) is kept for the die's fabric spine. It lies east of the macro columns and holds no metal
+of the block, power vias included (the project's floorplan check, run 024).
 
 The abstract (``wcb.lef``, written by ``flow/views.tcl``) obstructs the layers as follows:
 
@@ -73,7 +73,7 @@ The abstract (``wcb.lef``, written by ``flow/views.tcl``) obstructs the layers a
 layer             obstruction in the abstract
 ================= ====================================================================================
 M1 to M6          the whole block (the signal pins on M4, M5 and M6 sit at the edges)
-M7                west of x 77.336 um and east of x 115.424 um, so the band is open to the die's router
+M7                west of x 75.808 um and east of x 115.424 um, so the band is open to the die's router
 M8, M9, implants  the whole block (the supply pins are on the M9 straps)
 ================= ====================================================================================
 

@@ -390,8 +390,10 @@ stays open. The global route of the placed layout of run 011, which draws the co
 Routing layers and the M7 band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Signals use M1 to M7. A north-south band one third of the core width (38.1 um at the 114.3 um core) is kept for the die's
-fabric spine and holds no metal of ours, power vias included. The band is never over the macros, whose supplies come
+Signals use M1 to M7. A north-south band is kept for the die's fabric spine and holds no metal of ours, power vias
+included. The die sees the block as its outline, whose 118.584 um width holds 1,853 M7 tracks at the 0.064 um pitch. A
+third of them is 618 tracks, and the band takes one more, 619 tracks or 39.616 um, so that it holds a third on any
+alignment of the die's track grid. The band is never over the macros, whose supplies come
 straight down. It lies east of the macro columns, over the egress and lookup logic, whose wires run mostly east-west to
 the east pins, so the north-south demand there is lowest. The abstract obstructs M7 everywhere except the band. M8 and M9
 carry power only.

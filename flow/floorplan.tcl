@@ -63,10 +63,14 @@ initialize_floorplan -site $site \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # M7 BAND
-set band_width [expr {$core_width * $m7_band_fraction}]
-set band_urx [expr {$core_urx - $m7_band_east_margin}]
-set band_llx [expr {$band_urx - $band_width}]
+# One track more than a third of the outline's tracks, so that the band holds a third of them on
+# any alignment of the die's track grid.
 set m7 [[$db getTech] findLayer M7]
+set m7_pitch [expr {double([$m7 getPitch]) / $dbu}]
+set outline_tracks [llength [[$block findTrackGrid $m7] getGridX]]
+set band_tracks [expr {int(ceil($outline_tracks * $m7_band_share)) + 1}]
+set band_urx [expr {$core_urx - $m7_band_east_margin}]
+set band_llx [expr {$band_urx - $band_tracks * $m7_pitch}]
 odb::dbObstruction_create $block $m7 [expr {round($band_llx * $dbu)}] 0 \
     [expr {round($band_urx * $dbu)}] [expr {round($die_height * $dbu)}]
 
@@ -257,6 +261,7 @@ puts $report [format "core_um %.3f x %.3f" $core_width $core_height]
 puts $report [format "die_um %.3f x %.3f" $die_width $die_height]
 puts $report [format "utilization_target_pct %.2f" [expr {100.0 * $filled_area / ($core_width * $core_height)}]]
 puts $report [format "m7_band_um %.3f %.3f" $band_llx $band_urx]
+puts $report "m7_band_tracks $band_tracks of $outline_tracks"
 puts $report [format "macro_gap_um %.3f" $macro_gap]
 foreach tag [lsort [array names macro_slot]] {
     puts $report [format "macro %s %.3f %.3f %.3f %.3f" $tag {*}$macro_slot($tag)]

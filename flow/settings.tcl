@@ -52,7 +52,7 @@ set macro_gap_max 4.0             ;# between stacked macros, all of it halo
 set macro_grid_x 0.432            ;# sites, M3 and M5 tracks together
 set macro_grid_y 0.048            ;# M4 tracks, so the macro pins sit on them
 set pin_channel 4.0               ;# free of cells west of each column's pin edge
-set column_clearance 3.0          ;# between the east column and the M7 band
+set column_clearance 1.5          ;# between the east column and the M7 band
 
 # Macro columns, south to north. The west column is nearest the entry array and holds the
 # mask macro in its middle slot. Byte lanes 2j and 2j+1 sit side by side, so both columns
@@ -62,9 +62,10 @@ set macro_columns {
     {u_data1 u_data3 {}     u_data5 u_data7}
 }
 
-# M7 band for the die's fabric spine: a third of the core width at the east side, over the
-# egress, where north-south demand is lowest. It holds no metal of ours, power vias included.
-set m7_band_fraction [expr {1.0 / 3.0}]
+# M7 band for the die's fabric spine: a third of the M7 tracks over the block's outline, at the
+# east side over the egress, where north-south demand is lowest. It holds no metal of ours, power
+# vias included.
+set m7_band_share [expr {1.0 / 3.0}]
 set m7_band_east_margin 1.0
 
 # Taps follow the kit's conventions.

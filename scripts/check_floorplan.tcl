@@ -194,7 +194,8 @@ check pins [expr {![llength $pin_faults]}] "[llength [$block getBTerms]] ports; 
 check pin_lanes [expr {![llength $lane_faults]}] "data pins away from their lane's macro: [lrange $lane_faults 0 4]"
 
 # ROUTING LAYERS
-# Signals on M1 to M7, and no metal of ours on M7 inside the band.
+# Signals on M1 to M7. The band holds a third of the M7 tracks over the outline and no metal
+# of ours.
 set tech [[$block getDb] getTech]
 set top_signal [$tech findLayer [lindex [split $signal_layers -] 1]]
 check routing_layers [expr {[$top_signal getName] eq "M7"}] "signal layers $signal_layers"
@@ -209,7 +210,18 @@ foreach obstruction [$block getObstructions] {
 if {$band eq ""} {
     check m7_band 0 "no M7 obstruction"
 } else {
-    set width_share [expr {double([$band getDX]) / [$core dx]}]
+    set m7 [$tech findLayer M7]
+    set half_width [expr {[$m7 getWidth] / 2}]
+    set grid [$block findTrackGrid $m7]
+    set outline_tracks [expr {$grid eq "NULL" ? 0 : [llength [$grid getGridX]]}]
+    set band_tracks 0
+    if {$outline_tracks} {
+        foreach x [$grid getGridX] {
+            if {$x - $half_width >= [$band xMin] && $x + $half_width <= [$band xMax]} {
+                incr band_tracks
+            }
+        }
+    }
     set over_macros [lmap inst $macros {
         set box [$inst getBBox]
         expr {[$box xMax] > [$band xMin] && [$box xMin] < [$band xMax] ? [$inst getName] : [continue]}
@@ -245,10 +257,11 @@ if {$band eq ""} {
             }
         }
     }
-    check m7_band [expr {abs($width_share - $m7_band_fraction) <= 0.01 && [$band yMin] <= [$core yMin] &&
-        [$band yMax] >= [$core yMax] && ![llength $over_macros] && ![llength $metal]}] \
-        [format "%.1f%% of the core width at x %.2f to %.2f um, over macros: %s, our M7 metal: %d shapes" \
-            [expr {100 * $width_share}] [expr {double([$band xMin]) / $dbu}] [expr {double([$band xMax]) / $dbu}] \
+    check m7_band [expr {$outline_tracks > 0 && $band_tracks >= $m7_band_share * $outline_tracks &&
+        [$band yMin] <= [$core yMin] && [$band yMax] >= [$core yMax] && ![llength $over_macros] && ![llength $metal]}] \
+        [format "%d of the %d M7 tracks over the outline (%.1f%%) at x %.3f to %.3f um, over macros: %s, our M7 metal: %d shapes" \
+            $band_tracks $outline_tracks [expr {$outline_tracks ? 100.0 * $band_tracks / $outline_tracks : 0}] \
+            [expr {double([$band xMin]) / $dbu}] [expr {double([$band xMax]) / $dbu}] \
             $over_macros [llength $metal]]
 }
 

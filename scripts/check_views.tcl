@@ -133,11 +133,10 @@ if {$master eq "NULL"} {
     compare_pins lef_pins $pins $ports
     check lef_supplies [expr {[lsort $supplies] eq {VDD VSS}}] "supply pins: $supplies"
 
-    # The die's router may cross the block on M7 in the band alone. The band's place follows
-    # from the outline, since the core keeps the same margin on every side.
-    set die_width [expr {double($width) / $lef_dbu}]
-    set band_east [expr {$die_width - $core_margin - $m7_band_east_margin}]
-    set band_west [expr {$band_east - $m7_band_fraction * ($die_width - 2 * $core_margin)}]
+    # The die's router may cross the block on M7 in one band alone, which must hold a third of
+    # the M7 tracks over the outline whatever the alignment of the die's track grid.
+    set m7_pitch [[[$lef_db getTech] findLayer M7] getPitch]
+    set outline_tracks [expr {$width / $m7_pitch}]
     set obstructions {}
     foreach obstruction [$master getObstructions] {
         set layer [[$obstruction getTechLayer] getName]
@@ -155,9 +154,13 @@ if {$master eq "NULL"} {
             }]
         }
     }
-    set band [format "%.3f-%.3f" $band_west $band_east]
-    check lef_m7_band [expr {$open eq [list M7 [list $band]]}] "open in x: [expr {[dict size $open] ? $open : {nothing}}],\
-        band planned at $band um"
+    set band_tracks 0
+    if {[dict exists $open M7] && [llength [dict get $open M7]] == 1} {
+        lassign [lindex [open_spans [dict get $obstructions M7] $width $height] 0] west east
+        set band_tracks [expr {($east - $west) / $m7_pitch}]
+    }
+    check lef_m7_band [expr {[dict keys $open] eq {M7} && $band_tracks >= $m7_band_share * $outline_tracks}] \
+        "open in x: [expr {[dict size $open] ? $open : {nothing}}], $band_tracks of the $outline_tracks M7 tracks over the outline"
 }
 
 # TIMING MODELS
