@@ -51,12 +51,13 @@ def read_chains(path):
         if len(chain["edges"]) != chain["flops"] or chain["latches"] != chain["lockups"]:
             raise CheckError(f"{path}: chain {index} lists {len(chain['edges'])} flops and {chain['latches']} "
                              f"latches, its header {chain['flops']} and {chain['lockups']}")
-        # A falling-edge flop takes its data half a cycle after the rising-edge flop before it,
-        # so it adds no cycle, but only at the end of a chain can that be predicted simply.
+        # The first falling-edge flop after a rising-edge one takes its data half a cycle after
+        # it, so it adds no cycle. Falling-edge flops after it shift on their own edge and add one
+        # each. Only at the end of a chain can that be predicted simply.
         edges = "".join("r" if edge == "rise" else "f" for edge in chain["edges"])
         if "fr" in edges:
             raise CheckError(f"{path}: chain {index} has a rising-edge flop after a falling-edge one")
-        chain["delay"] = edges.count("r")
+        chain["delay"] = len(edges) - edges.count("rf")
         # Every ASAP7 scan flop drives the chain from QN, so each flop inverts once.
         chain["inverted"] = chain["flops"] % 2 == 1
     return chains
