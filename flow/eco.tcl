@@ -159,6 +159,22 @@ puts $report [format "tck_delay_cells %d tck_gap_ps %.1f" $delay_cells $gap]
 route_changes eco_clock $layout_dir/eco_clock.spef
 report_slack clock
 
+# CLOCK TRIM ON THE ROUTED CHANGES
+# The pass above judged the nets that it changed on estimates, and their routes then moved
+# single units by 10 ps or more. The tree is trimmed once more toward its latest group on the
+# routed wires, and the resized cells are routed again. A second balance here chose delay cells
+# past the latest group and raised it.
+start_changes
+puts $report [trim_clock_tree_apart eco_routed $layout_dir/eco_clock.spef target]
+foreach mode $modes {
+    read_sdc -mode $mode $mode_sdc($mode)
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode [lindex $modes 0]
+route_changes eco_clock_trim $layout_dir/eco_clock_trim.spef
+report_slack clock_trim
+
 # REPAIR
 start_changes
 repair_design -slew_margin $slew_margin -cap_margin $capacitance_margin
