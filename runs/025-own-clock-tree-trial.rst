@@ -1,5 +1,5 @@
 Run 025: the core_clk tree below the branches built by the flow, whole sign-off from a clean clone, not kept
-===========================================================================================================
+============================================================================================================
 
 Commit fedaf42 in a clean clone with the lock beside it: ``make signoff SIGNOFF_ARGS=--record THREADS=8``. The RTL,
 constraints, floorplan and placement are those of run 024. The change is the ``core_clk`` tree below the four region

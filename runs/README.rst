@@ -34,6 +34,8 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 023   GDS, whole sign-off          sign-off       +41.5 ps   0 ps     +9.0 ps    --         0     8,303
 024   GDS, whole sign-off          sign-off       +54.1 ps   0 ps     +8.4 ps    --         0     8,196
 025   GDS, whole sign-off          sign-off       +43.8 ps   0 ps     +8.2 ps    --         0     8,476
+026   GDS, whole sign-off          sign-off       +45.9 ps   0 ps     +9.1 ps    --         0     8,366
+027   GDS, whole sign-off          sign-off       +43.5 ps   0 ps     +9.1 ps    --         0     8,359
 ===== ============================ ============== ========== ======== ========== ========== ===== ============
 
 * 001: first clock tree and global route (``001-cts-route-global.rst``).
@@ -75,3 +77,8 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 * 025: the ``core_clk`` tree below the branches built by the flow, every clock gate copied to one leaf, whole
   sign-off from a clean clone, not kept for its clock power and setup cost; the wide-trunk trials' routes read
   (``025-own-clock-tree-trial.rst``).
+* 026: the TAP's run bit and instruction loaded on the falling edge of ``tck``, the M7 band sized in tracks of the
+  outline, the ECO balance's delay table measured where every unit has a cell; whole sign-off from a clean clone,
+  with 22.5 ps of ``core_clk`` skew (``026-tap-update-m7-band-signoff.rst``).
+* 027: the ECO stage trims the tree once more on its routed clock changes; the release 1.8 run from a clean clone
+  (``027-release-1.8-signoff.rst``).
