@@ -80,8 +80,9 @@ The functional session of each corner also writes the SDF of ``wcb.v`` from its 
 read. Every cell arc is given a value, those that the timer leaves out included (the asynchronous set and reset arcs
 and the arcs behind the held ``scan_en``), so that a simulation of any mode is annotated throughout. Each value is a
 minimum and a maximum, without derate or uncertainty, and the macros carry their typical view's 218 ps from ``rclk``
-to read data. The 245 arcs that start at a cell output, such as a full adder's from its carry to its sum output,
-cannot be a specify path and are left out. The project's own simulations of BIST and of the scan shift read these files.
+to read data. The arcs that start at a cell output (196 in run 027), such as a full adder's from its carry to its sum
+output, cannot be a specify path and are left out. The project's own simulations of BIST and of the scan shift read
+these files.
 
 In the functional models ``scan_en`` and ``scan_mode`` are held at 0. Each holds these arcs, at both corners:
 
@@ -92,20 +93,20 @@ pins                                                                arcs
                                                                     minimum pulse width
 664 outputs                                                         clock to output from the rising edge of core_clk
 ``tdo``, ``scan_out[11]``                                           clock to output from the falling edge of tck
-673 ingress, credit and lookup inputs, 12 ``scan_in``               setup and hold against core_clk
+673 ingress, credit and lookup inputs, 13 ``scan_in``               setup and hold against core_clk
 ``tms``, ``tdi``, ``trst_n``                                        setup and hold against tck
 ``rst_n``                                                           setup against core_clk (one period), no removal
-``scan_en``, ``scan_mode``, ``in_addr[5:0]``, four ``scan_in``       none
+``scan_en``, ``scan_mode``, ``in_addr[5:0]``, three ``scan_in``     none
 =================================================================== ==================================================
 
 Each clock-to-output arc comes twice, and the group marked with ``sdf_cond : "1'b1"`` holds the early values. A timer
 that takes the larger delay for setup and the smaller for hold reads both.
 
-The checks on twelve ``scan_in`` pins come from the scan flops at the head of their chains, whose checks the timer keeps
-with the scan enable held low. They do not apply in functional use. The other four chains (``scan_in[10]`` to
-``scan_in[13]``) start at a flop with a reset, behind a scan multiplexer that ``scan_en`` holds. The model leaves out
-exceptions that name ``-to`` or ``-through``. In the functional constraints these are only the ``tck`` and ``core_clk``
-crossings, which stay inside the block.
+In the models of run 027 the checks on thirteen ``scan_in`` pins come from the scan flops at the head of their chains,
+whose checks the timer keeps with the scan enable held low. They do not apply in functional use. The other three chains
+(``scan_in[10]`` to ``scan_in[12]``) start at a flop with a reset, behind a scan multiplexer that ``scan_en`` holds.
+The model leaves out exceptions that name ``-to`` or ``-through``. In the functional constraints these are only the
+``tck`` and ``core_clk`` crossings, which stay inside the block.
 
 The shift models let the die time its scan and TAP routing through the block. In ``shift`` both clocks run at 10 ns in
 phase, ``scan_mode`` is held at 1 and ``scan_en`` is left free, so its own paths are timed. Beside the functional arcs

@@ -7,12 +7,11 @@ the east edge toward the mesh stop, and reads and snoops from the fabric are loo
 pending lines. The block is one flat hard macro in ASAP7 at 900 MHz with nine ``fakeregfile_64x64`` macros inside. Its
 views are listed in doc/handoff.rst, and what is seen at its ports is specified in doc/interface.rst.
 
-Figures come from run 024 (commit dd078c2), the layout of release 1.7, unless another run is named. Releases 1.0
-(run 015) to 1.6 (run 023) had the same floorplan, pins and grid. Release 1.4 balances the clock tree by units of
-registers, release 1.5 sizes the tree's buffers for a common arrival, release 1.6 takes out the tree's single-load
-stages, and release 1.7 hangs the clock gates one level higher and puts the macros' clock buffers beside the macros,
-which moves the clock latencies.
-Pin positions were read in run 011, and the floorplan has not changed since.
+Figures come from run 027 (commit 18bca59), the layout of release 1.8, unless another run is named. Releases 1.0
+(run 015) to 1.7 (run 024) had the same outline, pins, macro places and grid, and releases 1.4 to 1.7 reworked the
+clock tree, which moved the clock latencies. Release 1.8 loads the TAP's instruction and run bit on the falling edge of
+``tck`` and sizes the M7 band in tracks of the outline, and the same flow built its clock tree anew. Pin positions
+were read in run 011, and the outline, pins and macro places have not changed since.
 
 Outline and pins
 ----------------
@@ -65,7 +64,7 @@ Layers and the M7 band
 Signals are routed on M2 to M7. The supplies use M1 and M2 rails, straps on M5, M6 and M7, and a mesh on M8 and M9. A
 north-south band of M7 from x 75.808 to 115.424 um over the full height (39.616 um, 619 of the 1,853 M7 tracks over the
 outline, a third and one more) is kept for the die's fabric spine. It lies east of the macro columns and holds no metal
-of the block, power vias included (the project's floorplan check, run 024).
+of the block, power vias included (the project's floorplan check, run 027).
 
 The abstract (``wcb.lef``, written by ``flow/views.tcl``) obstructs the layers as follows:
 
@@ -118,6 +117,7 @@ the same, release 1.4                        1.88%      1.83%      74.5 mW    ru
 the same, release 1.5                        1.88%      1.82%      74.1 mW    run 022
 the same, release 1.6                        1.86%      1.81%      73.1 mW    run 023
 the same, release 1.7                        1.86%      1.82%      72.5 mW    run 024
+the same, release 1.8                        1.87%      1.82%      73.2 mW    run 027
 ============================================ ========== ========== ========== ==============================
 
 In run 011 the worst points lay under the band in the north-east (VDD 14.4 mV at 113.94, 141.21 um, VSS 15.1 mV at
@@ -137,35 +137,35 @@ Clocks
 ------
 
 ``core_clk`` runs at 900 MHz (1111 ps) in functional use and BIST. ``tck`` runs at 50 MHz, asynchronous to it. In
-scan the tester pulses both in phase at 100 MHz. The ``core_clk`` root buffer sits just inside the south edge under its
-pin (x 60.396 um) and drives one branch per quadrant of the core, and the macros' clock pins are sinks of that tree.
+scan the tester pulses both in phase at 100 MHz. The ``core_clk`` root buffer is placed just inside the south edge under its
+pin (x 60.396 um), stands at x 47.8 um in the routed layout of run 027 (the stage that moves it was not traced), and
+drives one branch per quadrant of the core, and the macros' clock pins are sinks of that tree.
 The ``tck`` tree is a short trunk from its pin (x 58.188 um) whose insertion is matched to that of ``core_clk``.
 
-The timing models of run 024 give this insertion delay for the rising edge at 20 ps of input transition, to the
+The timing models of run 027 give this insertion delay for the rising edge at 20 ps of input transition, to the
 registers on the rising edge (their tables run from 0 to about 319 ps):
 
 ========== ======== ================= =================
 clock      corner   shortest (ps)     longest (ps)
 ========== ======== ================= =================
-core_clk   SS       190.8             222.1
-core_clk   FF       125.0             157.2
-tck        SS       209.0             219.2
-tck        FF       111.8             117.4
+core_clk   SS       202.6             239.8
+core_clk   FF       130.8             170.2
+tck        SS       213.9             224.5
+tck        FF       114.7             120.9
 ========== ======== ================= =================
 
-The project's own clock check of run 024 reads 11.8 ps of ``core_clk`` skew at SS, within the plan's 20 ps, and a
-latest arrival of 241.2 ps, over the plan's 200 ps, which stays open. Timing closes with +54.1 ps of setup at SS and
-+8.4 ps of hold at FF over all four modes (run 024). The tree is balanced at SS; at FF its registers' arrivals spread
-over 24.3 ps. The die should time the block with the models.
+The project's own clock check of run 027 reads 17.0 ps of ``core_clk`` skew at SS, within the plan's 20 ps, and a
+latest arrival of 260.1 ps, over the plan's 200 ps, which stays open. Timing closes with +43.5 ps of setup at SS and
++9.1 ps of hold at FF over all four modes. The tree is balanced at SS, and at FF its registers' arrivals spread over
+31.0 ps. The die should time the block with the models.
 
 Port budgets
 ------------
 
 The block is signed off against these delays outside it at SS, counted from the mean clock arrival at its registers (the
-port registers of ``core_clk`` lie within 6.0 ps of that mean at SS, those of ``tck`` within 27.0 ps, run 024). Minimum
-delays are 0 ps. In sign-off the inputs are driven by
-``BUFx4_ASAP7_75t_R`` and the outputs load 10 fF, and the models leave the driving cell out. The TAP and scan figures
-are 40% of their clock's period, with shift and capture in parentheses.
+port registers of ``core_clk`` lie within 8.6 ps of that mean at SS, those of ``tck`` within 24.4 ps). Minimum delays
+are 0 ps. In sign-off the inputs are driven by ``BUFx4_ASAP7_75t_R`` and the outputs load 10 fF, and the models leave
+the driving cell out. The TAP and scan figures are 40% of their clock's period, with shift and capture in parentheses.
 
 ========= ============================================ =========================== ============= =============
 group     inputs                                       outputs                     input delay   output delay
@@ -239,28 +239,28 @@ chain 11, so it must stay high through shift and capture.
 The 16 chains are stitched in placement order, chain c over the c-th vertical strip of the core from the west, and
 once the clock tree is built the flops between two lockup latches are put in order again by clock leaf, so only the
 written chain order describes the layout. In the
-chain order of run 024 (``chains.txt``) every chain has 694 scan elements, lockup latches not counted. A lockup latch
+chain order of run 027 (``chains.txt``) every chain has 694 scan elements, lockup latches not counted. A lockup latch
 (``DLLx1_ASAP7_75t_R``, on the launching register's clock) holds the data over that clock's high phase, so the capturing
 side may be up to half a period late. One goes where a chain passes between quadrant branches of the ``core_clk`` tree
-and where chain 11 enters the ``tck`` registers. Each latch was matched to its neighbours' places in run 011, and run
-024 has the same counts per chain:
+and where chain 11 enters the ``tck`` registers. The crossings below were read from the places of the registers on
+either side of each latch:
 
 ============== ========== ========== ===================================================================
 chains         elements   latches    crossings served
 ============== ========== ========== ===================================================================
 0 to 8         694 each   2 each     south-west to north-west branch and back
-9              694        5          south-west to north-west, to north-east, back to north-west, to
-                                     north-east, then to south-east
+9              694        3          south-west to north-west, to north-east, then to south-east
 10, 12 to 15   694 each   2 each     south-east to north-east branch and back
 11             694        3          south-east to north-east and back, then ``core_clk`` into ``tck``
 ============== ========== ========== ===================================================================
 
-That is 36 latches, 35 between branches and one into the ``tck`` registers. Chain 11 ends with 89 rising-edge ``tck``
-registers and then the falling-edge ``tdo`` register, which drives both ``tdo`` and ``scan_out[11]``. Its bit appears
-after the falling edge, half a cycle ahead of the other chains, so ``scan_out[11]`` must be strobed after the falling
-edge. The shift simulation of the routed netlist (run 024), which strobes 1 ns before the rising edge, shifted 256 bits
-through every chain and saw chain 11 deliver after 693 rising edges instead of 694. Each ``scan_out`` is driven by its
-chain's last register and toggles in functional use.
+That is 34 latches, 33 between branches and one into the ``tck`` registers. Chain 11 ends with 84 rising-edge ``tck``
+registers and then six falling-edge ones: the four instruction bits, the run bit and the ``tdo`` register, which comes
+last and drives both ``tdo`` and ``scan_out[11]``. Its bit appears after the falling edge, half a cycle ahead of the
+other chains, so ``scan_out[11]`` must be strobed after the falling edge. The shift simulation of the routed netlist,
+which strobes 1 ns before the rising edge, shifted at least 256 bits through every chain and saw chain 11 deliver after
+693 rising edges instead of 694. Each ``scan_out`` is driven by its chain's last register and toggles in functional
+use.
 
 BIST through the TAP
 --------------------
@@ -300,7 +300,7 @@ A run goes as follows:
    reads ``11'h003``, and a fault in data macro 3 reads ``11'h021``.
 
 A start during a run is ignored. The specification bounds neither the drain nor the run. The bench allows 32 cycles
-from Update-DR to the stop of the ingress and 6,000 to the end of the run. On the routed netlist of run 024 (``make
+from Update-DR to the stop of the ingress and 6,000 to the end of the run. On the routed netlist of run 027 (``make
 bist_sim``, run record 013 gives the sequence), the ingress stopped for 647 core cycles, a clean run read ``003``, and
 faults planted in ``u_data3`` and ``u_mask`` read ``021`` and ``401``. The same three runs with the delays of the
 views' SDF, maximum at SS and minimum at FF (``make bist_sim_sdf``), read the same, with no timing check violated

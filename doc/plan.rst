@@ -376,8 +376,9 @@ cells stand and M1 to M4 are open to routing. Run 012 has the same M6 straps and
 test-control trees and the east straps, reads 1,078 nets and 54.7% of the free tracks over the west column, and
 run 016 1,068 nets and 54.2%, runs 018 and 019 1,067 nets and 54.1%, run 021 1,059 nets and 53.7%, run 022
 1,076 nets and 54.6%, run 023 1,056 nets and 53.5% (1,098 nets and 55.7% over the east column), and run 024
-1,101 nets and 55.8% (1,111 nets and 56.3% over the east column). ``runs/crossing_m6.png`` shows the M6 wires over
-both columns in run 024.
+1,101 nets and 55.8% (1,111 nets and 56.3% over the east column). Release 1.8 reads 1,016 nets and 51.5%, and 1,105
+nets and 56.0% over the east column (run 027). ``runs/crossing_m6.png`` shows the M6 wires over both columns in run
+027.
 
 Three trials against the crossing were judged at global route on run 015's netlist (run 017): cells moved to the side
 of the columns where their connections are, registers moved after global placement, and the east column's write path
@@ -512,9 +513,11 @@ wire. Each gate now moves to the middle of its registers before the trees are bu
 gate on a leaf buffer moves to the net above it (156 gates, and 67 buffers left without loads, in run 024). Each
 macro's clock buffer stands beside the macro's clock pins, just outside the pin channel, or beside the macro's east
 edge where the other column fills that spot, and hangs one level above the leaf buffer nearest to the macro. Release
-1.7 reads 11.8 ps of skew and a latest arrival of 241.2 ps at SS (run 024; run record 024 gives five trials). The
-latest arrival stays open: with every cell at its fastest size the latest group arrives at 231.0 ps at the ECO
-stage. The trunk from the root at the pin to the four region branch buffers takes 28 to 44 ps of it, with 95 to
+1.7 read 11.8 ps of skew and a latest arrival of 241.2 ps at SS (run 024; run record 024 gives five trials). With
+every cell at its fastest size its latest group arrived at 231.0 ps at the ECO stage. Release 1.8 reads 17.0 ps and
+260.1 ps (run 027): its tree stage has one group at 295.0 ps with every cell at its fastest, which sets the target of
+the whole tree (run record 026). Once the ECO stage's clock changes are routed, it trims the tree once more on the
+routed wires, since the first pass judges the nets that it changes on estimates. The latest arrival stays open. The trunk from the root at the pin to the four region branch buffers takes 28 to 44 ps of it, with 95 to
 133 ps of slew at the branch inputs, and the latest branch, 163 um from the pin, sets the arrival of every group. A
 trunk given a rule of twice the width and spacing read 242.3 ps, but its routes carried the tree builder's rule of the
 default width with double spacing instead (run record 025), so no wider trunk was drawn.
@@ -562,26 +565,26 @@ Sizes and margins
 figure                            planned or limit              measured
 ================================= ============================= ===========================
 ``ENTRIES``                       48 to 64 (64 planned)         52
-placed cells                      about 50,000                  52,910 after routing (run 024)
-  synthesized                                                   44,494
-  hold                                                          716
-  setup repair                                                  3,227
-  clock tree                                                    1,342
-  port buffers (517 delay cells)                                1,357
-  scan muxes and lockup latches                                 1,125
-  test-control trees                                            478
-  slew and fanout repair                                        171
-flops and chain length            16 chains within 10 flops     16 x 694 (run 024)
+placed cells                      about 50,000                  55,064 after routing (run 027)
+  synthesized                                                   43,985
+  hold                                                          2,705
+  setup repair                                                  3,588
+  clock tree                                                    1,644
+  port buffers (583 delay cells)                                1,358
+  scan muxes and lockup latches                                 1,123
+  test-control trees                                            473
+  slew and fanout repair                                        188
+flops and chain length            16 chains within 10 flops     16 x 694 (run 027)
 core outline                      116 x 163 um                  114.264 x 159.840 um, fixed at RTL freeze
-utilization at the floorplan      52%                           52.06% (run 024)
+utilization at the floorplan      52%                           52.06% (run 027)
 drain latency, port to port       cycle 7 (limit 8)             cycle 7 (bench, every run)
-``core_clk`` skew                 20 ps                         11.8 ps (run 024)
-``core_clk`` insertion            200 ps                        241.2 ps (run 024)
+``core_clk`` skew                 20 ps                         17.0 ps (run 027)
+``core_clk`` insertion            200 ps                        260.1 ps (run 027)
 setup WNS after placement         +35 ps                        +58.2 ps (run 004)
-M6 use over the west column       950 wires, 50% of free tracks 1,101 nets, 60.6% (run 024)
-SLVT share                        28% or less                   8.2% (run 024)
-scan wirelength share             under 5%                      3.83% (run 024)
-static IR drop per rail           2.4% at workload power        VDD 1.86%, VSS 1.82% (run 024)
+M6 use over the west column       950 wires, 50% of free tracks 1,016 nets, 51.5% (run 027)
+SLVT share                        28% or less                   8.0% (run 027)
+scan wirelength share             under 5%                      3.82% (run 027)
+static IR drop per rail           2.4% at workload power        VDD 1.87%, VSS 1.82% (run 027)
 writes and lines per cycle        1.0 each                      1.0000 each (bench)
 ================================= ============================= ===========================
 
