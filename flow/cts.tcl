@@ -293,11 +293,43 @@ puts "core_clk tree: [single_load_stages $clock_net] buffers with one load taken
 # STAGES IN FRONT OF GATES
 # The branch's tree treats a gate as one more register, so a gate hung on a leaf buffer, most
 # often one that drove one or two gates and nothing else: a stage of 16 to 33 ps that only the
-# gated registers pay. Every gate on a leaf buffer moves to the net above it, and a buffer left
+# gated registers pay. The gates of a leaf buffer move together to the net above it where that
+# leaves the latest register group below that net no later, by the timer at SS on estimated
+# wires, since their clock pins load that net and delay every group below it. A buffer left
 # without loads is taken out.
+proc latest_group_below {net} {
+    set latest 0.0
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set sum 0.0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } else {
+                set arrival [get_property [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]] arrival_max_rise]
+                if {[string is double -strict $arrival]} {
+                    set sum [expr {$sum + $arrival}]
+                    incr count
+                }
+            }
+        }
+        if {$count} {
+            set latest [expr {max($latest, $sum / $count)}]
+        }
+    }
+    return $latest
+}
 proc gate_leaf_stages {} {
     global block
-    set moves {}
+    set leaves {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
             continue
@@ -311,27 +343,43 @@ proc gate_leaf_stages {} {
         if {![string match BUF* [[$leaf getMaster] getName]] || [regexp {^clock_(root|branch)} [$leaf getName]]} {
             continue
         }
-        lappend moves [list $clock_pin $leaf]
+        dict lappend leaves $leaf $clock_pin
     }
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set moved 0
+    set kept 0
     set removed 0
-    foreach move $moves {
-        lassign $move clock_pin leaf
+    dict for {leaf clock_pins} $leaves {
         set input [[$leaf findITerm A] getNet]
-        $clock_pin disconnect
-        $clock_pin connect $input
-    }
-    foreach leaf [lsort -unique [lmap move $moves {lindex $move 1}]] {
         set output [[$leaf findITerm Y] getNet]
+        # The gates of one leaf move together, since each one's load delays the others.
+        set before [latest_group_below $input]
+        foreach clock_pin $clock_pins {
+            $clock_pin disconnect
+            $clock_pin connect $input
+        }
+        estimate_parasitics -placement
+        if {[latest_group_below $input] > $before + 0.1} {
+            foreach clock_pin $clock_pins {
+                $clock_pin disconnect
+                $clock_pin connect $output
+            }
+            estimate_parasitics -placement
+            incr kept [llength $clock_pins]
+        } else {
+            incr moved [llength $clock_pins]
+        }
         if {[$output getITermCount] == 1} {
             odb::dbInst_destroy $leaf
             odb::dbNet_destroy $output
             incr removed
         }
     }
-    return [list [llength $moves] $removed]
+    return [list $moved $kept $removed]
 }
-lassign [gate_leaf_stages] moved_up removed
-puts "core_clk tree: $moved_up gates moved above their leaf buffers, $removed buffers left without loads taken out"
+lassign [gate_leaf_stages] moved_up kept_down removed
+puts "core_clk tree: $moved_up gates moved above their leaf buffers, $kept_down kept on them, $removed buffers left without loads taken out"
 
 # MACROS ON THE REGISTER TREE
 # Each macro's two clock pins get a buffer of their own, hung on the tree near the macro and
