@@ -459,8 +459,8 @@ proc clock_balance::trim_pass {buffers target} {
 }
 
 # The phases are "speed" (every buffer and delay cell sized for speed alone), "target" (the
-# passes toward the latest group's present mean arrival) or "both".
-proc trim_clock_tree {stage {phases both}} {
+# passes toward the latest group's present mean arrival, or toward the target given) or "both".
+proc trim_clock_tree {stage {phases both} {given_target ""}} {
     global block clock_trim_passes
     set buffers [clock_balance::tree_buffers [[$block findBTerm core_clk] getNet]]
     set start [clock seconds]
@@ -470,6 +470,9 @@ proc trim_clock_tree {stage {phases both}} {
         puts "clock trim $stage: sizes for speed in [expr {[clock seconds] - $start}] s"
     }
     set target [lindex [clock_balance::group_arrivals $clock_balance::all_groups] 0]
+    if {$given_target ne ""} {
+        set target $given_target
+    }
     set changed 0
     if {$phases in {target both}} {
         for {set pass 1} {$pass <= $clock_trim_passes} {incr pass} {
@@ -490,7 +493,7 @@ proc trim_clock_tree {stage {phases both}} {
 # the corner and mode at which the tree is balanced. It therefore runs in a session of its own
 # (flow/clock_trim.tcl) on a copy of the database, with the same wires, and the sizes that it
 # chose are applied here.
-proc trim_clock_tree_apart {stage {spef ""} {phases both}} {
+proc trim_clock_tree_apart {stage {spef ""} {phases both} {target ""}} {
     global layout_dir flow_dir
     set base $layout_dir/clock_trim_${stage}_$phases
     write_db $base.odb
@@ -499,6 +502,7 @@ proc trim_clock_tree_apart {stage {spef ""} {phases both}} {
     set ::env(CLOCK_TRIM_SPEF) $spef
     set ::env(CLOCK_TRIM_OUT) $base.tcl
     set ::env(CLOCK_TRIM_PHASES) $phases
+    set ::env(CLOCK_TRIM_TARGET) $target
     file delete $base.tcl
     hook_child_session $flow_dir/clock_trim.tcl $base.log
     file delete $base.odb

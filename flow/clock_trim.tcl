@@ -2,7 +2,8 @@
 # Reads a copy of the layout at the tree or ECO stage with the functional constraints at SS alone,
 # the wires estimated from placement or read from the given extraction, sizes the core_clk tree's
 # buffers and gates in the phase or phases named by CLOCK_TRIM_PHASES (trim_clock_tree in
-# flow/clock_balance.tcl) and writes the sizes that changed, one "instance master" line each,
+# flow/clock_balance.tcl), toward the target in ps given by CLOCK_TRIM_TARGET if it is set and
+# not empty, and writes the sizes that changed, one "instance master" line each,
 # between a header and a summary line.
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 foreach name {CLOCK_TRIM_STAGE CLOCK_TRIM_DB CLOCK_TRIM_SPEF CLOCK_TRIM_OUT} {
@@ -35,7 +36,8 @@ foreach inst [$block getInsts] {
 }
 source $flow_dir/clock_balance.tcl
 set phases [expr {[info exists ::env(CLOCK_TRIM_PHASES)] ? $::env(CLOCK_TRIM_PHASES) : "both"}]
-set summary [trim_clock_tree $stage $phases]
+set target [expr {[info exists ::env(CLOCK_TRIM_TARGET)] ? $::env(CLOCK_TRIM_TARGET) : ""}]
+set summary [trim_clock_tree $stage $phases $target]
 
 set out [open $::env(CLOCK_TRIM_OUT) w]
 puts $out "# clock trim $stage"

@@ -117,7 +117,11 @@ start_changes
 source $flow_dir/clock_balance.tcl
 puts $report [trim_clock_tree_apart eco $layout_dir/eco_routed.spef speed]
 puts $report [balance_clock_units eco]
-puts $report [trim_clock_tree_apart eco $layout_dir/eco_routed.spef target]
+set first_trim [trim_clock_tree_apart eco $layout_dir/eco_routed.spef target]
+puts $report $first_trim
+if {![regexp {sized for a target of ([0-9.]+) ps} $first_trim -> eco_target]} {
+    error "clock trim eco: no target in \"$first_trim\""
+}
 foreach mode $modes {
     read_sdc -mode $mode $mode_sdc($mode)
     set_mode $mode
@@ -160,12 +164,15 @@ route_changes eco_clock $layout_dir/eco_clock.spef
 report_slack clock
 
 # CLOCK TRIM ON THE ROUTED CHANGES
-# The pass above judged the nets that it changed on estimates, and their routes then moved
-# single units by 10 ps or more. The tree is trimmed once more toward its latest group on the
-# routed wires, and the resized cells are routed again. A second balance here chose delay cells
-# past the latest group and raised it.
+# The pass above judged the nets that it changed on the wires that they had before, and their
+# new routes moved single units by 10 ps or more. The tree is trimmed once more on the routed
+# wires, toward the target of the pass above, and the resized cells are routed again. A group
+# that the new routes made later is brought back toward that target where a faster size allows;
+# trimmed toward the latest group on the new routes instead, every other group was slowed to it
+# and the next routes moved the latest group later again. A second balance here chose delay
+# cells past the latest group and raised it.
 start_changes
-puts $report [trim_clock_tree_apart eco_routed $layout_dir/eco_clock.spef target]
+puts $report [trim_clock_tree_apart eco_routed $layout_dir/eco_clock.spef target $eco_target]
 foreach mode $modes {
     read_sdc -mode $mode $mode_sdc($mode)
     set_mode $mode
