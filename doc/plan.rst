@@ -377,8 +377,8 @@ test-control trees and the east straps, reads 1,078 nets and 54.7% of the free t
 run 016 1,068 nets and 54.2%, runs 018 and 019 1,067 nets and 54.1%, run 021 1,059 nets and 53.7%, run 022
 1,076 nets and 54.6%, run 023 1,056 nets and 53.5% (1,098 nets and 55.7% over the east column), and run 024
 1,101 nets and 55.8% (1,111 nets and 56.3% over the east column). Release 1.8 reads 1,016 nets and 51.5%, and 1,105
-nets and 56.0% over the east column (run 027). ``runs/crossing_m6.png`` shows the M6 wires over both columns in run
-027.
+nets and 56.0% over the east column (run 027), and release 1.9 1,025 nets and 52.0%, and 1,117 nets and 56.6% over the
+east column (run 028). ``runs/crossing_m6.png`` shows the M6 wires over both columns in run 028.
 
 Three trials against the crossing were judged at global route on run 015's netlist (run 017): cells moved to the side
 of the columns where their connections are, registers moved after global placement, and the east column's write path
@@ -507,20 +507,24 @@ loads a new input load moves too. Release 1.6 reads 13.2 ps of skew and a latest
 309.5 ps (run 023; run record 023 gives four trials).
 
 In release 1.6 the latest groups with their delay cells taken out were those of nine clock gates. The builder of a
-branch's tree takes a gate as one more register, so every gate hung on a leaf buffer, often one that drove one or
-two gates and nothing else, and a gate placed beside its enable logic reached its own leaves over up to 22 ps of
-wire. Each gate now moves to the middle of its registers before the trees are built, and after the builder every
-gate on a leaf buffer moves to the net above it (156 gates, and 67 buffers left without loads, in run 024). Each
-macro's clock buffer stands beside the macro's clock pins, just outside the pin channel, or beside the macro's east
-edge where the other column fills that spot, and hangs one level above the leaf buffer nearest to the macro. Release
-1.7 read 11.8 ps of skew and a latest arrival of 241.2 ps at SS (run 024; run record 024 gives five trials). With
-every cell at its fastest size its latest group arrived at 231.0 ps at the ECO stage. Release 1.8 reads 17.0 ps and
-260.1 ps (run 027): its tree stage has one group at 295.0 ps with every cell at its fastest, which sets the target of
-the whole tree (run record 026). Once the ECO stage's clock changes are routed, it trims the tree once more on the
-routed wires, since the first pass judges the nets that it changes on estimates. The latest arrival stays open. The trunk from the root at the pin to the four region branch buffers takes 28 to 44 ps of it, with 95 to
-133 ps of slew at the branch inputs, and the latest branch, 163 um from the pin, sets the arrival of every group. A
-trunk given a rule of twice the width and spacing read 242.3 ps, but its routes carried the tree builder's rule of the
-default width with double spacing instead (run record 025), so no wider trunk was drawn.
+branch's tree takes a gate as one more register, so every gate hung on a leaf buffer, often one that drove one or two
+gates and nothing else, and a gate placed beside its enable logic reached its own leaves over up to 22 ps of wire.
+Each gate now moves to the middle of its registers before the trees are built. After the builder the gates of each
+leaf buffer move together to the net above it where the latest register group below that net then comes in no later,
+by the timer at SS on estimated wires, since their clock pins load that net and every group below it; a buffer left
+without loads is taken out (run record 028). Each macro's clock buffer stands beside the macro's clock pins, just
+outside the pin channel, or beside the macro's east edge where the other column fills that spot, and hangs one level
+above the leaf buffer nearest to the macro. Release 1.7 read 11.8 ps of skew and a latest arrival of 241.2 ps at SS
+(run 024; run record 024 gives five trials). With every cell at its fastest size its latest group arrived at 231.0 ps
+at the ECO stage. Once the ECO stage's clock changes are routed, it trims the tree once more on the routed wires,
+toward the target of its first trim, since the first pass judges the nets that it changes on their earlier routes.
+Release 1.9 reads 19.6 ps of skew and a latest arrival of 251.5 ps (run 028). Its latest groups are those of the
+match-line and mask-register gates, whose registers lie 55 to 80 ps behind the gate's clock pin at the tree stage, and
+each routing of the ECO stage's clock changes moves the latest group later by 4 to 8 ps (run record 028). The latest
+arrival stays open. The trunk from the root at the pin to the four region branch buffers takes 28 to 44 ps of it, with
+95 to 133 ps of slew at the branch inputs, and the latest branch, 163 um from the pin, sets the arrival of every
+group. A trunk given a rule of twice the width and spacing read 242.3 ps, but its routes carried the tree builder's
+rule of the default width with double spacing instead (run record 025), so no wider trunk was drawn.
 
 Another design was built and signed off after release 1.7 (run 025) and not kept. The flow built the tree below the
 branch buffers itself: every clock gate copied so that each copy drove the registers of one leaf (156 gates and 493
@@ -565,26 +569,26 @@ Sizes and margins
 figure                            planned or limit              measured
 ================================= ============================= ===========================
 ``ENTRIES``                       48 to 64 (64 planned)         52
-placed cells                      about 50,000                  55,064 after routing (run 027)
-  synthesized                                                   43,985
-  hold                                                          2,705
-  setup repair                                                  3,588
-  clock tree                                                    1,644
-  port buffers (583 delay cells)                                1,358
+placed cells                      about 50,000                  53,401 after routing (run 028)
+  synthesized                                                   44,167
+  hold                                                          792
+  setup repair                                                  3,600
+  clock tree                                                    1,658
+  port buffers (555 delay cells)                                1,358
   scan muxes and lockup latches                                 1,123
-  test-control trees                                            473
-  slew and fanout repair                                        188
-flops and chain length            16 chains within 10 flops     16 x 694 (run 027)
+  test-control trees                                            489
+  slew and fanout repair                                        214
+flops and chain length            16 chains within 10 flops     16 x 694 (run 028)
 core outline                      116 x 163 um                  114.264 x 159.840 um, fixed at RTL freeze
-utilization at the floorplan      52%                           52.06% (run 027)
+utilization at the floorplan      52%                           52.06% (run 028)
 drain latency, port to port       cycle 7 (limit 8)             cycle 7 (bench, every run)
-``core_clk`` skew                 20 ps                         17.0 ps (run 027)
-``core_clk`` insertion            200 ps                        260.1 ps (run 027)
+``core_clk`` skew                 20 ps                         19.6 ps (run 028)
+``core_clk`` insertion            200 ps                        251.5 ps (run 028)
 setup WNS after placement         +35 ps                        +58.2 ps (run 004)
-M6 use over the west column       950 wires, 50% of free tracks 1,016 nets, 51.5% (run 027)
-SLVT share                        28% or less                   8.0% (run 027)
-scan wirelength share             under 5%                      3.82% (run 027)
-static IR drop per rail           2.4% at workload power        VDD 1.87%, VSS 1.82% (run 027)
+M6 use over the west column       950 wires, 50% of free tracks 1,025 nets, 52.0% (run 028)
+SLVT share                        28% or less                   8.8% (run 028)
+scan wirelength share             under 5%                      3.77% (run 028)
+static IR drop per rail           2.4% at workload power        VDD 1.87%, VSS 1.82% (run 028)
 writes and lines per cycle        1.0 each                      1.0000 each (bench)
 ================================= ============================= ===========================
 

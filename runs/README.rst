@@ -36,6 +36,7 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 025   GDS, whole sign-off          sign-off       +43.8 ps   0 ps     +8.2 ps    --         0     8,476
 026   GDS, whole sign-off          sign-off       +45.9 ps   0 ps     +9.1 ps    --         0     8,366
 027   GDS, whole sign-off          sign-off       +43.5 ps   0 ps     +9.1 ps    --         0     8,359
+028   GDS, whole sign-off          sign-off       +62.4 ps   0 ps     +7.8 ps    --         0     8,284
 ===== ============================ ============== ========== ======== ========== ========== ===== ============
 
 * 001: first clock tree and global route (``001-cts-route-global.rst``).
@@ -82,3 +83,6 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
   with 22.5 ps of ``core_clk`` skew (``026-tap-update-m7-band-signoff.rst``).
 * 027: the ECO stage trims the tree once more on its routed clock changes; the release 1.8 run from a clean clone
   (``027-release-1.8-signoff.rst``).
+* 028: the tree stage lifts a leaf buffer's clock gates only where the latest group below the net above comes in
+  no later, after six designs of that step judged on three placements; the ECO stage's second clock trim sizes toward
+  the first trim's target; the release 1.9 run from a clean clone (``028-gate-lift-signoff.rst``).
