@@ -1,8 +1,7 @@
 # CLOCK UNIT BALANCE
 # A unit is the registers of one leaf buffer of the core_clk tree, the clock pins of one macro,
-# or all the registers behind one clock gate. The tree builder leaves gates with one to three
-# buffer levels below them, so whole units arrived up to 60 ps apart, while the registers inside
-# a unit lie within a few ps. Each unit that arrives early gets one delay cell ahead of its leaf
+# or the registers of one clock gate, which drives them directly. Whole units arrive up to 60 ps
+# apart, while the registers inside a unit lie within a few ps. Each unit that arrives early gets one delay cell ahead of its leaf
 # buffer or gate, so that its mean arrival at SS meets a common target. The cell is the one of a
 # ladder whose delay, measured in place, is nearest to the unit's gap. The target is a high
 # quantile of the units' arrivals, which leaves the few latest units as they are rather than

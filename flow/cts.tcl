@@ -73,11 +73,43 @@ foreach inst [$block getInsts] {
     }
 }
 
-# CLOCK GATES AT THEIR REGISTERS
-# A gate placed by its enable logic drove its leaf buffers over up to 25 ps of wire at SS, with
-# 65 to 80 ps of slew at their inputs (run 023). Each gate moves to the middle of its registers
-# before the trees are built, so its leaves gather round it.
-set moved_gates 0
+# CLOCK GATES AS LEAVES
+# A clock gate drives its registers directly, as a leaf buffer does. Its registers are cut into
+# groups of at most clock_sink_cluster whose half-perimeter is at most clock_gate_span; the gate
+# serves the first group and a copy of it, with the same clock, enable and test enable, serves
+# each other group, each at the middle of its registers. One gate driving a tree of its own below
+# it brought its registers in 55 to 80 ps after its clock pin where they spread over about
+# 110 um, later than any ungated register (run record 028). The span is wider than a leaf
+# buffer's: each copy is one more sink of the branch trees, and with the leaf's 30 um the copies
+# deepened them (run record 029).
+proc load_points {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend points [concat [location_of $iterm] [list $iterm]]
+        }
+    }
+    return $points
+}
+proc split_points {points limit span} {
+    set count [llength $points]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= 1 || ($count <= $limit && $dx + $dy <= $span)} {
+        return [list $points]
+    }
+    # Cut across the longer side, into halves of whole groups where the count decides.
+    set parts [expr {max(2, ($count + $limit - 1) / $limit)}]
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
+    set cut [expr {max(1, min($count - 1, ($count * ($parts / 2) + $parts / 2) / $parts))}]
+    return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+        [split_points [lrange $sorted $cut end] $limit $span]]
+}
+set gate_span [expr {round($clock_gate_span * $dbu)}]
+set gates 0
+set gate_copies 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
         continue
@@ -86,28 +118,50 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
         continue
     }
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        lassign [location_of $iterm] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
-    }
-    if {$count == 0} {
+    set points [load_points $net]
+    if {![llength $points]} {
         continue
     }
-    set box [$inst getBBox]
-    $inst setLocation [expr {$sum_x / $count - [$box dx] / 2}] [expr {$sum_y / $count - [$box dy] / 2}]
-    $inst setPlacementStatus PLACED
-    incr moved_gates
+    incr gates
+    $net setSigType CLOCK
+    set index 0
+    foreach group [split_points $points $clock_sink_cluster $gate_span] {
+        if {$index == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_leaf$index"]
+            foreach iterm [$inst getITerms] {
+                set pin_net [$iterm getNet]
+                if {$pin_net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "GCLK"} {
+                    continue
+                }
+                [$gate findITerm [[$iterm getMTerm] getName]] connect $pin_net
+            }
+            set output [odb::dbNet_create $block "[$net getName]_leaf$index"]
+            $output setSigType CLOCK
+            [$gate findITerm GCLK] connect $output
+            foreach point $group {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            incr gate_copies
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach point $group {
+            incr sum_x [lindex $point 0]
+            incr sum_y [lindex $point 1]
+        }
+        set master [$gate getMaster]
+        $gate setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] \
+            [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
+        $gate setPlacementStatus PLACED
+        incr index
+    }
 }
 detailed_placement
-puts "clock gates: $moved_gates moved to the middle of their registers"
+puts "clock gates: $gates gates, $gate_copies copies, each at the middle of its registers"
 
 # TOP OF THE CORE_CLK TREE
 # A root buffer just inside the south edge under the clock pin drives one branch buffer for each
@@ -178,44 +232,8 @@ for {set index 0} {$index < $branch_count} {incr index} {
 }
 detailed_placement
 
-# GATED BRANCHES
-# Each clock gate's output gets its tree first, deepest gates first, so that the trees above see
-# the delay below every gate and balance the gated registers against the free ones.
-proc gate_depth {inst} {
-    set depth 1
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL" && [set driver [driver_of $net]] ne ""} {
-        set driver_inst [$driver getInst]
-        if {[[$driver_inst getMaster] findMTerm GCLK] ne "NULL"} {
-            incr depth
-            set net [[$driver_inst findITerm CLK] getNet]
-        } elseif {[regexp {^clock_(root|branch)} [$driver_inst getName]]} {
-            set net [[$driver_inst findITerm A] getNet]
-        } else {
-            break
-        }
-    }
-    return $depth
-}
-set gated {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
-        set net [[$inst findITerm GCLK] getNet]
-        if {$net ne "NULL"} {
-            lappend gated [list [gate_depth $inst] [$net getName]]
-        }
-    }
-}
-set gated_nets [lmap entry [lsort -integer -decreasing -index 0 $gated] {lindex $entry 1}]
-set deepest [expr {[llength $gated] ? [lindex [lsort -integer -decreasing -index 0 $gated] 0 0] : 0}]
-puts "[llength $gated_nets] gated clock nets, deepest gate level $deepest"
-
 set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_sink_cluster -sink_clustering_max_diameter $clock_sink_diameter]
-for {set level $deepest} {$level >= 1} {incr level -1} {
-    set nets [lmap entry $gated {expr {[lindex $entry 0] == $level ? [lindex $entry 1] : [continue]}}]
-    clock_tree_synthesis {*}$tree_options -clk_nets $nets
-}
 
 # BRANCHES, ROOT AND TCK
 clock_tree_synthesis {*}$tree_options -clk_nets $branch_nets

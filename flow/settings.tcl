@@ -168,6 +168,9 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12
 set clock_wire_layer M5
 set clock_sink_cluster 24
 set clock_sink_diameter 30
+# A clock gate's registers are cut into groups of at most clock_sink_cluster within this
+# half-perimeter, and a copy of the gate serves each group (flow/cts.tcl).
+set clock_gate_span 90.0          ;# um
 set macro_clock_pins {wclk rclk}
 set tck_delay_cell BUFx4_ASAP7_75t_R
 # Delay cells ahead of a clock unit, about 17 to 75 ps at SS on a light load and up to 145 ps in
