@@ -14,7 +14,8 @@ SIZE_TARGET = 50000
 # Cells that the layout flow adds, by the name prefix of the step that adds them. The rest
 # keep the names of synthesis.
 FLOW_CELLS = [
-    ("clock tree", re.compile(r"^(clkbuf|clock_|tck_delay)")),
+    # A clock gate's copies carry its name with _leaf and a number.
+    ("clock tree", re.compile(r"^(clkbuf|clock_|tck_delay)|.*_icg_leaf\d+$")),
     ("hold", re.compile(r"^hold\d")),
     ("setup repair", re.compile(r"^(rebuffer|split|remap|gate_clone|clone)\d")),
     ("slew and fanout repair", re.compile(r"^(fanout|load_slew|max_cap|max_length|wire)\d")),
