@@ -80,7 +80,7 @@ The functional session of each corner also writes the SDF of ``wcb.v`` from its 
 read. Every cell arc is given a value, those that the timer leaves out included (the asynchronous set and reset arcs
 and the arcs behind the held ``scan_en``), so that a simulation of any mode is annotated throughout. Each value is a
 minimum and a maximum, without derate or uncertainty, and the macros carry their typical view's 218 ps from ``rclk``
-to read data. The arcs that start at a cell output (196 in run 028), such as a full adder's from its carry to its sum
+to read data. The arcs that start at a cell output (196 in run 029), such as a full adder's from its carry to its sum
 output, cannot be a specify path and are left out. The project's own simulations of BIST and of the scan shift read
 these files.
 
@@ -102,7 +102,7 @@ pins                                                                arcs
 Each clock-to-output arc comes twice, and the group marked with ``sdf_cond : "1'b1"`` holds the early values. A timer
 that takes the larger delay for setup and the smaller for hold reads both.
 
-In the models of run 028 the checks on thirteen ``scan_in`` pins come from the scan flops at the head of their chains,
+In the models of run 029 the checks on thirteen ``scan_in`` pins come from the scan flops at the head of their chains,
 whose checks the timer keeps with the scan enable held low. They do not apply in functional use. The other three chains
 (``scan_in[10]`` to ``scan_in[12]``) start at a flop with a reset, behind a scan multiplexer that ``scan_en`` holds.
 The model leaves out exceptions that name ``-to`` or ``-through``. In the functional constraints these are only the

@@ -7,12 +7,9 @@ the east edge toward the mesh stop, and reads and snoops from the fabric are loo
 pending lines. The block is one flat hard macro in ASAP7 at 900 MHz with nine ``fakeregfile_64x64`` macros inside. Its
 views are listed in doc/handoff.rst, and what is seen at its ports is specified in doc/interface.rst.
 
-Figures come from run 028 (commit 902be71), the layout of release 1.9, unless another run is named. Releases 1.0
-(run 015) to 1.7 (run 024) had the same outline, pins, macro places and grid, and releases 1.4 to 1.7 reworked the
-clock tree, which moved the clock latencies. Release 1.8 loads the TAP's instruction and run bit on the falling edge of
-``tck`` and sizes the M7 band in tracks of the outline, and release 1.9 changes how the tree stage lifts the clock gates
-and the target of the ECO stage's second clock trim, so its clock tree was built anew. Pin positions
-were read in run 011, and the outline, pins and macro places have not changed since.
+Figures come from run 029 (commit d3d72c6), the layout of release 2.0, unless another run is named. The outline,
+pins, macro places and grid have not changed since run 011, where the pin positions were read; each release's clock
+tree, and with it the clock latencies below, is its own (``runs/README.rst`` lists the releases).
 
 Outline and pins
 ----------------
@@ -65,7 +62,7 @@ Layers and the M7 band
 Signals are routed on M2 to M7. The supplies use M1 and M2 rails, straps on M5, M6 and M7, and a mesh on M8 and M9. A
 north-south band of M7 from x 75.808 to 115.424 um over the full height (39.616 um, 619 of the 1,853 M7 tracks over the
 outline, a third and one more) is kept for the die's fabric spine. It lies east of the macro columns and holds no metal
-of the block, power vias included (the project's floorplan check, run 028).
+of the block, power vias included (the project's floorplan check, run 029).
 
 The abstract (``wcb.lef``, written by ``flow/views.tcl``) obstructs the layers as follows:
 
@@ -120,6 +117,7 @@ the same, release 1.6                        1.86%      1.81%      73.1 mW    ru
 the same, release 1.7                        1.86%      1.82%      72.5 mW    run 024
 the same, release 1.8                        1.87%      1.82%      73.2 mW    run 027
 the same, release 1.9                        1.87%      1.82%      73.3 mW    run 028
+the same, release 2.0                        1.87%      1.83%      73.6 mW    run 029
 ============================================ ========== ========== ========== ==============================
 
 In run 011 the worst points lay under the band in the north-east (VDD 14.4 mV at 113.94, 141.21 um, VSS 15.1 mV at
@@ -140,32 +138,33 @@ Clocks
 
 ``core_clk`` runs at 900 MHz (1111 ps) in functional use and BIST. ``tck`` runs at 50 MHz, asynchronous to it. In
 scan the tester pulses both in phase at 100 MHz. The ``core_clk`` root buffer is placed just inside the south edge under its
-pin (x 60.396 um), stands at x 47.8 um in the routed layout of run 028 (the stage that moves it was not traced), and
+pin (x 60.396 um), stands at x 47.8 um in the routed layout of run 029 (the stage that moves it was not traced), and
 drives one branch per quadrant of the core, and the macros' clock pins are sinks of that tree.
 The ``tck`` tree is a short trunk from its pin (x 58.188 um) whose insertion is matched to that of ``core_clk``.
 
-The timing models of run 028 give this insertion delay for the rising edge at 20 ps of input transition, to the
+The timing models of run 029 give this insertion delay for the rising edge at 20 ps of input transition, to the
 registers on the rising edge (their tables run from 0 to about 319 ps):
 
 ========== ======== ================= =================
 clock      corner   shortest (ps)     longest (ps)
 ========== ======== ================= =================
-core_clk   SS       201.3             232.6
-core_clk   FF       132.4             164.1
-tck        SS       211.8             222.6
-tck        FF       113.5             119.7
+core_clk   SS       181.7             208.3
+core_clk   FF       122.0             145.3
+tck        SS       181.7             192.0
+tck        FF       98.0              104.1
 ========== ======== ================= =================
 
-The project's own clock check of run 028 reads 19.6 ps of ``core_clk`` skew at SS, within the plan's 20 ps, and a
-latest arrival of 251.5 ps, over the plan's 200 ps, which stays open. Timing closes with +62.4 ps of setup at SS and
-+7.8 ps of hold at FF over all four modes. The tree is balanced at SS, and at FF its registers' arrivals spread over
-26.7 ps. The die should time the block with the models.
+The project's own clock check of run 029 reads 12.0 ps of ``core_clk`` skew at SS, within the plan's 20 ps, and a
+latest arrival of 226.5 ps, over the plan's 200 ps, which stays open. Timing closes with +36.1 ps of setup at SS and
++8.3 ps of hold at FF over all four modes. The tree is balanced at SS, and at FF its registers' arrivals spread over
+17.3 ps. The die should time the block with the models.
 
 Port budgets
 ------------
 
 The block is signed off against these delays outside it at SS, counted from the mean clock arrival at its registers (the
-port registers of ``core_clk`` lie within 8.6 ps of that mean at SS, those of ``tck`` within 24.4 ps). Minimum delays
+port registers of ``core_clk`` lie within 6.3 ps of that mean at SS, those of ``tck`` within 17.1 ps, by sign-off's
+clock check in run 029). Minimum delays
 are 0 ps. In sign-off the inputs are driven by ``BUFx4_ASAP7_75t_R`` and the outputs load 10 fF, and the models leave
 the driving cell out. The TAP and scan figures are 40% of their clock's period, with shift and capture in parentheses.
 
@@ -241,7 +240,7 @@ chain 11, so it must stay high through shift and capture.
 The 16 chains are stitched in placement order, chain c over the c-th vertical strip of the core from the west, and
 once the clock tree is built the flops between two lockup latches are put in order again by clock leaf, so only the
 written chain order describes the layout. In the
-chain order of run 028 (``chains.txt``) every chain has 694 scan elements, lockup latches not counted. A lockup latch
+chain order of run 029 (``chains.txt``) every chain has 694 scan elements, lockup latches not counted. A lockup latch
 (``DLLx1_ASAP7_75t_R``, on the launching register's clock) holds the data over that clock's high phase, so the capturing
 side may be up to half a period late. One goes where a chain passes between quadrant branches of the ``core_clk`` tree
 and where chain 11 enters the ``tck`` registers. The crossings below were read from the places of the registers on
@@ -302,7 +301,7 @@ A run goes as follows:
    reads ``11'h003``, and a fault in data macro 3 reads ``11'h021``.
 
 A start during a run is ignored. The specification bounds neither the drain nor the run. The bench allows 32 cycles
-from Update-DR to the stop of the ingress and 6,000 to the end of the run. On the routed netlist of run 028 (``make
+from Update-DR to the stop of the ingress and 6,000 to the end of the run. On the routed netlist of run 029 (``make
 bist_sim``, run record 013 gives the sequence), the ingress stopped for 647 core cycles, a clean run read ``003``, and
 faults planted in ``u_data3`` and ``u_mask`` read ``021`` and ``401``. The same three runs with the delays of the
 views' SDF, maximum at SS and minimum at FF (``make bist_sim_sdf``), read the same, with no timing check violated

@@ -351,34 +351,17 @@ tracks in the box, less those that the supply straps take with the layer's spaci
 ===== ======== ============== =============== ======= =======
 run   column   nets crossing  free M6 tracks  M6 use  M5 use
 ===== ======== ============== =============== ======= =======
-011   west     1,036          1,972           57.1%   6.4%
-011   east     1,072          1,972           63.0%   14.1%
-012   west     1,053          1,972           58.4%   6.2%
-012   east     1,110          1,972           64.9%   15.6%
-015   west     1,078          1,972           59.3%   7.0%
-015   east     1,106          1,972           65.7%   16.7%
-016   west     1,068          1,972           58.6%   6.6%
-016   east     1,123          1,972           66.0%   17.0%
-018   west     1,067          1,972           58.8%   6.4%
-018   east     1,105          1,972           65.3%   16.9%
-019   west     1,067          1,972           58.8%   6.4%
-019   east     1,105          1,972           65.3%   16.9%
-021   west     1,059          1,972           59.3%   7.5%
-021   east     1,112          1,972           65.8%   16.6%
+029   west     1,005          1,972           55.1%   5.5%
+029   east     1,079          1,972           62.6%   10.4%
 ===== ======== ============== =============== ======= =======
 
-The budget is not met. On the routed layout of run 011 (commit 90b4a9b), 1,036 nets cross the west column on M6 against
-950, and they take 52.5% of its 1,972 free tracks against half. All M6 wire there fills 57.1% of the free track length,
-and over single macros it reaches 85% (``u_mask``) and 81% (``u_data3``). The router still finished with no violation,
-so the crossing fits, with less room to spare than planned. The east column's box includes its empty middle slot, where
-cells stand and M1 to M4 are open to routing. Run 012 has the same M6 straps and reads up to 38 more crossing nets and
-1.9 points more M6 use, so the figures move a little from build to build. The release layout of run 015, with the
-test-control trees and the east straps, reads 1,078 nets and 54.7% of the free tracks over the west column, and
-run 016 1,068 nets and 54.2%, runs 018 and 019 1,067 nets and 54.1%, run 021 1,059 nets and 53.7%, run 022
-1,076 nets and 54.6%, run 023 1,056 nets and 53.5% (1,098 nets and 55.7% over the east column), and run 024
-1,101 nets and 55.8% (1,111 nets and 56.3% over the east column). Release 1.8 reads 1,016 nets and 51.5%, and 1,105
-nets and 56.0% over the east column (run 027), and release 1.9 1,025 nets and 52.0%, and 1,117 nets and 56.6% over the
-east column (run 028). ``runs/crossing_m6.png`` shows the M6 wires over both columns in run 028.
+The budget is not met. On the layout of release 2.0 (run 029), 1,005 nets cross the west column on M6 against 950, and
+they take 51.0% of its 1,972 free tracks against half; 1,079 nets, 54.7%, cross the east column. The router still
+finishes with no violation, so the crossing fits, with less room to spare than planned. The east column's box
+includes its empty middle slot, where cells stand and M1 to M4 are open to routing. The figures move by a few tens of
+nets from one layout to the next with the routes: the layouts of runs 011 to 029 read 1,005 to 1,101 nets over the
+west column and 1,072 to 1,132 over the east column (the run records give each). ``runs/crossing_m6.png`` shows the
+M6 wires over both columns in run 029.
 
 Three trials against the crossing were judged at global route on run 015's netlist (run 017): cells moved to the side
 of the columns where their connections are, registers moved after global placement, and the east column's write path
@@ -449,94 +432,42 @@ ps. At the tree stage, before hold repair, the port buffer of each such input be
 the miss, tried from the largest needed down while the input keeps 100 ps of setup slack at SS. One cell then serves
 as port buffer and hold delay (531 inputs in run 021).
 
-The tree builder leaves the clock gates with one to three buffer levels below them, so that whole groups of registers
-arrive apart while the registers of one leaf lie within a few ps. The flow balances clock units: the registers of one
-leaf buffer, the clock pins of one macro, or the registers behind one gate. Each unit earlier than the 97% quantile of
-the units' mean arrivals at SS gets one delay cell ahead of its leaf buffer or gate, the cell of a ladder of ten (17
-to 145 ps in place) whose delay, measured in place, is nearest its gap. A gate that would hold back the registers of
-its own leaf moves up onto the leaf's input. The tree stage balances on estimated wires in two passes, and the ECO
-stage resizes the cells on the extracted wires. The ``tck`` tree gets buffers at its root in the ECO stage, judged on
-the extracted wires, until its latest arrival is within 25 ps of ``core_clk``'s. Before the unit balance, on the
-routed layout of run 011, the ``core_clk`` skew was 43.4 ps and its latest arrival 336.8 ps at SS, both over the
-targets. The trunk from the clock pin to the region branches alone takes about 165 ps, and the gated branches spread
-by up to 35 ps among themselves.
+The flow builds the top of the ``core_clk`` tree: a root buffer just inside the south edge under the pin, and one
+branch buffer for each of the four regions at the middle of its sinks. Every clock gate drives its registers
+directly, as a leaf buffer does: its registers are cut into groups of at most 24 whose half-perimeter is at most 90 um
+(``clock_gate_span``), and a copy of the gate, with the same clock, enable and test enable, serves each group after
+the first, each at the middle of its group (156 gates and 175 copies in run 029). The tree builder then builds each
+branch's tree down to leaf buffers of at most 24 registers within 30 um, and takes each gate or copy as one sink.
+After the builder, a buffer whose input net has no other load and whose driver is a buffer or gate of the tree is
+taken out, and the gates of each leaf buffer move together to the net above it where the latest register group
+below that net then comes in no later, by the timer at SS on estimated wires. Each macro's clock buffer stands beside
+the macro's clock pins, just outside the pin channel, or beside the macro's east edge where the other column fills
+that spot, and hangs one level above the leaf buffer nearest to the macro.
 
-Three designs of the tree's top were then built on the placement of run 012 and routed (run 014 gives the table):
-one root at the pin feeding an H of two arms and four branches; one root per column of regions, each feeding an arm
-at mid-height and two branch buffers, with the trunk nets length-matched on M5 and M6 under a double-width,
-double-spacing rule; and the second with larger leaves. Each had its gates at one depth, moved to the middle of
-their registers, and a balance step on the extracted wires after routing. The best read 50.8 ps of skew and 384.2
-ps of latest arrival routed, against 62.7 ps and 337.0 ps for the kept tree on the same placement, and cost 20 ps of
-setup at SS. None reaches the targets, because of the cell delay per level in RVT at SS: a root or arm buffer with
-its wire takes 40 to 46 ps, a gate 34 to 48 ps and a leaf 35 to 57 ps, and 11,000 clock pins need five to six cell
-stages below the pin's 30 ps of wire, about 200 ps before any other wire. The smallest delay step, a BUFx4 of about
-45 ps, balances leaves to about 22 ps either way. The kept tree stays, and both targets stay open after these three
-attempts.
+The flow balances clock units: the registers of one leaf buffer, the clock pins of one macro, or the registers of
+one gate or copy. At the tree stage every buffer, gate and delay cell is first sized for speed; each unit earlier
+than the 97% quantile of the units' mean arrivals at SS then gets one delay cell ahead of its leaf buffer or gate,
+the cell of a ladder of ten (17 to 145 ps in place) whose delay, measured in place, is nearest its gap; and the trim
+then sizes the tree, from the root down, toward the mean arrival of the latest group, giving each cell the size that
+brings its registers nearest that target without taking any group below it past the target. The trim sizes the
+clock gates (``ICGx2p67DC`` to ``ICGx8DC``) and 22 buffer sizes from ``BUFx4`` to ``BUFx24``, in SLVT, LVT and RVT,
+measured in place at SS in ``func`` in a layout session of its own, and no size may raise a clock pin's slew above
+50 ps at SS or above its present slew. The ECO stage balances and trims again on the extracted wires, routes the
+clock changes before the data repairs, and trims once more on the routed clock changes toward its first target. The
+``tck`` tree gets buffers at its root in the ECO stage, judged on the extracted wires, until its latest arrival is
+within 25 ps of ``core_clk``'s.
 
-The unit balance above is the fourth. On the trial layouts of run 020 the routed skew fell from 47.1 ps to 23.8 ps on
-one placement, and the latest arrival rose from 331.4 to 340.1 ps, since every early unit is brought up to the late
-ones. It leaves the unit means within about 20 ps, and the latest units, match-line gates with three levels below
-them, set the top. Release 1.4 read 23.8 ps and 340.1 ps (run 021).
-
-A trim of the tree's buffers by size follows the unit balance at the tree and ECO stages. The delay cells step by 3
-to 12 ps above a first step of 17 ps, so a unit within about 8 ps of the target kept its gap, and a late unit could
-not be brought earlier at all. A tree buffer's size moves its registers by finer steps both ways: at SS a leaf
-buffer of twelve registers arrives 8 ps earlier as BUFx6f than as BUFx12f, whose larger input also loads its
-parent, and 3 to 13 ps later as BUFx16f, BUFx24 or in LVT and RVT. A group is the registers on one net of the tree.
-The trim first sizes every tree buffer and delay cell, from the root down, for the earliest arrival of its latest
-group; the latest group's mean arrival is then the target, the earliest that the tree reaches. Each buffer then
-takes, from the root down, the size that brings its registers' mean arrival nearest the target without taking any
-group below it past the target, so that a branch is slowed only as far as its latest group allows. Sizes are
-measured in place, at SS in ``func``, in a layout session of its own (the timer answers in under 1 ms there,
-against about 100 ms with the four modes at two corners), and no size may raise a clock pin's slew above 50 ps at
-SS or above its present slew. At the ECO stage the clock changes are routed and extracted before the data repairs,
-since hold repaired on the old wires read -1.8 ps at FF once the resized buffers were routed again. Release 1.5
-reads 15.3 ps of skew, under the 20 ps target, and a latest arrival of 309.5 ps (run 022). With every buffer at
-its fastest size the latest group arrived at about 300 ps at SS, through twelve cell stages.
-
-Four of those twelve stages drove one load each. The builder runs once for each gate, each branch and the root, and
-each run starts from a root buffer of its own, so a gate, a branch buffer or the root drove one buffer, which drove
-the rest. After the builder, a ``core_clk`` buffer whose input net has no other load and whose driver is a buffer or
-gate of the tree is taken out and its loads move to its input net (267 buffers in run 023; where the buffer is a
-region branch buffer, the builder's buffer ahead of it goes instead). The trim now works in two phases around the
-unit balance: every buffer, gate and delay cell is sized for speed, the balance chooses its delay cells on those
-sizes, and the trim then sizes toward the latest group's mean arrival. It sizes the clock gates as well
-(``ICGx2p67DC`` to ``ICGx8DC`` in SLVT, LVT and RVT), chooses among 22 buffer sizes from ``BUFx4`` to ``BUFx24`` in
-the three thresholds, and refuses a size that takes a group past the target below the driving cell, whose other
-loads a new input load moves too. Release 1.6 reads 13.2 ps of skew and a latest arrival of 247.1 ps at SS, from
-309.5 ps (run 023; run record 023 gives four trials).
-
-In release 1.6 the latest groups with their delay cells taken out were those of nine clock gates. The builder of a
-branch's tree takes a gate as one more register, so every gate hung on a leaf buffer, often one that drove one or two
-gates and nothing else, and a gate placed beside its enable logic reached its own leaves over up to 22 ps of wire.
-Each gate now moves to the middle of its registers before the trees are built. After the builder the gates of each
-leaf buffer move together to the net above it where the latest register group below that net then comes in no later,
-by the timer at SS on estimated wires, since their clock pins load that net and every group below it; a buffer left
-without loads is taken out (run record 028). Each macro's clock buffer stands beside the macro's clock pins, just
-outside the pin channel, or beside the macro's east edge where the other column fills that spot, and hangs one level
-above the leaf buffer nearest to the macro. Release 1.7 read 11.8 ps of skew and a latest arrival of 241.2 ps at SS
-(run 024; run record 024 gives five trials). With every cell at its fastest size its latest group arrived at 231.0 ps
-at the ECO stage. Once the ECO stage's clock changes are routed, it trims the tree once more on the routed wires,
-toward the target of its first trim, since the first pass judges the nets that it changes on their earlier routes.
-Release 1.9 reads 19.6 ps of skew and a latest arrival of 251.5 ps (run 028). Its latest groups are those of the
-match-line and mask-register gates, whose registers lie 55 to 80 ps behind the gate's clock pin at the tree stage, and
-each routing of the ECO stage's clock changes moves the latest group later by 4 to 8 ps (run record 028). The latest
-arrival stays open. The trunk from the root at the pin to the four region branch buffers takes 28 to 44 ps of it, with
-95 to 133 ps of slew at the branch inputs, and the latest branch, 163 um from the pin, sets the arrival of every
-group. A trunk given a rule of twice the width and spacing read 242.3 ps, but its routes carried the tree builder's
-rule of the default width with double spacing instead (run record 025), so no wider trunk was drawn.
-
-Another design was built and signed off after release 1.7 (run 025) and not kept. The flow built the tree below the
-branch buffers itself: every clock gate copied so that each copy drove the registers of one leaf (156 gates and 493
-copies), the other registers under leaf buffers of at most 18, and two levels of mid buffers of at most 8 loads, so
-that every register was five cell stages from the pin; a branch buffer whose sinks lay in the M7 band stood west of
-it, since a vertical trunk over the band runs on M5; and the unit balance took the longest delay cell within the gap
-plus 3 ps rather than the nearest. It read a latest arrival of 231.1 ps and a skew of 16.7 ps, but the clock power
-rose from 4.45 to 7.31 mW, setup at SS fell from +54.1 to +43.8 ps and the placed cells rose by 420, while the target
-stayed missed. The balance's new choice alone, on this tree, read 233.1 ps routed and cost 18 ps of setup at the ECO
-stage on an input path, and was not kept either (run record 025). The root and trunk take about 70 ps to the branch
-inputs in every design tried, and a trunk of lower resistance has never been drawn: the routes of the wide-wire
-trials carried the default width on every segment (run record 025).
+Release 2.0 reads 12.0 ps of skew and a latest arrival of 226.5 ps at SS (run 029). The trim's target is the latest
+group with every tree cell at its fastest size, 218.2 ps at the tree stage and 220.9 ps at the ECO stage: a gate or
+copy on a leaf buffer, with its registers 24 to 32 ps below its clock pin. The ungated groups take delay cells of up
+to 46 ps to meet it. The latest arrival stays open against the plan's 200 ps. The root reaches the region branch
+buffers 60 to 80 ps after the pin, with 88 to 137 ps of slew at their inputs, and every register is then two to three
+buffer levels and a leaf buffer or gate further on. At SS a buffer with its wire takes 20 to 35 ps and a gate 20 to
+30 ps, and 11,000 clock pins need five to six cell stages below the pin. No trunk wider than the default has been
+drawn: the routes of the wide-wire trials carried the default width on every segment (run record 025). The designs
+tried against this target, with their figures, are in run records 014 (three tops of the tree), 020 to 025 (the
+unit balance, the trim, the tree without single-load stages, the gates one level up, a tree built by the flow), 028
+(six designs of the gates' lift) and 029 (the gates' groups by span).
 
 Vt
 ~~
@@ -546,10 +477,10 @@ critical paths. SLVT is held to 28% of placed cells or less, checked after each 
 RVT, but the tree builder takes SLVT buffers and gates where they are faster (about 1,400 of its 1,700 cells in run
 012). An all-RVT tree added about 45 ps of insertion and cost about 20 ps of setup at SS in run 014's trials, so the
 builder keeps its choice, inside the SLVT share. The trim then gives the tree buffers that it slows LVT or RVT sizes
-where those are nearest the target: in run 024, 407 of the tree's 1,487 buffers, delay cells and gates are LVT and
-103 RVT (530 and 211 of 1,789 in run 023). A trial with SLVT sizes alone left the skew at 20.3 ps (run record 022).
-Since LVT and RVT scale otherwise than SLVT between the corners, the registers' arrivals spread over 24.3 ps at FF
-in run 024 (28.4 ps in run 023, 33.3 ps in run 022); hold repair at FF covers it.
+where those are nearest the target: in run 029, 326 of the tree's 1,349 buffers, delay cells, gates and gate copies
+are LVT and 137 RVT. A trial with SLVT sizes alone left the skew at 20.3 ps (run record 022). Since LVT and RVT scale
+otherwise than SLVT between the corners, the registers' arrivals spread over 17.3 ps at FF in run 029, against
+11.4 ps at SS, with the views' parasitics; hold repair at FF covers it.
 
 Integration notes
 -----------------
@@ -569,26 +500,26 @@ Sizes and margins
 figure                            planned or limit              measured
 ================================= ============================= ===========================
 ``ENTRIES``                       48 to 64 (64 planned)         52
-placed cells                      about 50,000                  53,401 after routing (run 028)
-  synthesized                                                   44,167
-  hold                                                          792
-  setup repair                                                  3,600
-  clock tree                                                    1,658
-  port buffers (555 delay cells)                                1,358
+placed cells                      about 50,000                  52,796 after routing (run 029)
+  synthesized                                                   44,071
+  hold                                                          602
+  setup repair                                                  3,613
+  clock tree (175 gate copies)                                  1,193
+  port buffers (538 delay cells)                                1,358
   scan muxes and lockup latches                                 1,123
-  test-control trees                                            489
-  slew and fanout repair                                        214
-flops and chain length            16 chains within 10 flops     16 x 694 (run 028)
+  test-control trees                                            633
+  slew and fanout repair                                        203
+flops and chain length            16 chains within 10 flops     16 x 694 (run 029)
 core outline                      116 x 163 um                  114.264 x 159.840 um, fixed at RTL freeze
-utilization at the floorplan      52%                           52.06% (run 028)
+utilization at the floorplan      52%                           52.06% (run 029)
 drain latency, port to port       cycle 7 (limit 8)             cycle 7 (bench, every run)
-``core_clk`` skew                 20 ps                         19.6 ps (run 028)
-``core_clk`` insertion            200 ps                        251.5 ps (run 028)
+``core_clk`` skew                 20 ps                         12.0 ps (run 029)
+``core_clk`` insertion            200 ps                        226.5 ps (run 029)
 setup WNS after placement         +35 ps                        +58.2 ps (run 004)
-M6 use over the west column       950 wires, 50% of free tracks 1,025 nets, 52.0% (run 028)
-SLVT share                        28% or less                   8.8% (run 028)
-scan wirelength share             under 5%                      3.77% (run 028)
-static IR drop per rail           2.4% at workload power        VDD 1.87%, VSS 1.82% (run 028)
+M6 use over the west column       950 wires, 50% of free tracks 1,005 nets, 51.0% (run 029)
+SLVT share                        28% or less                   3.8% (run 029)
+scan wirelength share             under 5%                      3.51% (run 029)
+static IR drop per rail           2.4% at workload power        VDD 1.87%, VSS 1.83% (run 029)
 writes and lines per cycle        1.0 each                      1.0000 each (bench)
 ================================= ============================= ===========================
 

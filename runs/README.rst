@@ -37,6 +37,7 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 026   GDS, whole sign-off          sign-off       +45.9 ps   0 ps     +9.1 ps    --         0     8,366
 027   GDS, whole sign-off          sign-off       +43.5 ps   0 ps     +9.1 ps    --         0     8,359
 028   GDS, whole sign-off          sign-off       +62.4 ps   0 ps     +7.8 ps    --         0     8,284
+029   GDS, whole sign-off          sign-off       +36.1 ps   0 ps     +8.3 ps    --         0     8,214
 ===== ============================ ============== ========== ======== ========== ========== ===== ============
 
 * 001: first clock tree and global route (``001-cts-route-global.rst``).
@@ -86,3 +87,27 @@ run   stage reached                timing from    setup WNS  TNS      hold WNS  
 * 028: the tree stage lifts a leaf buffer's clock gates only where the latest group below the net above comes in
   no later, after six designs of that step judged on three placements; the ECO stage's second clock trim sizes toward
   the first trim's target; the release 1.9 run from a clean clone (``028-gate-lift-signoff.rst``).
+* 029: every clock gate drives its registers directly, with a copy per group of at most 24 registers within 90 um,
+  after five spans judged at the tree stage; the release 2.0 run from a clean clone (``029-gate-copies-signoff.rst``).
+
+Releases
+--------
+
+Each release was built and judged by ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of its commit with the
+lock beside it.
+
+======= ======== =====
+release commit   run
+======= ======== =====
+1.0     bac8880  015
+1.1     e67f23b  016
+1.2     1507fd3  018
+1.3     00994c3  019
+1.4     ac54b69  021
+1.5     73d220f  022
+1.6     4d33bc3  023
+1.7     dd078c2  024
+1.8     18bca59  027
+1.9     902be71  028
+2.0     d3d72c6  029
+======= ======== =====
