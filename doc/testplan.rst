@@ -160,13 +160,16 @@ run                             cycles  content
                                         flushes with timeout 2000; credits withheld in mid-stream, then at least
                                         380 lines in the 400 cycles that follow; data credits alone withheld;
                                         the entry sweeps above
-``+test=reset``                 3,000   ``rst_n`` alone three times in mid-traffic, at three phases of the cycle,
+``+test=reset``                 3,150   ``rst_n`` alone three times in mid-traffic, at three phases of the cycle,
                                         with a hit waiting in a slot; beats and a lookup waiting through the
                                         reset; 4 credits returned from the first cycle of ``eg_active`` with
                                         pulses during the reset, and 5 full lines of which exactly 4 must leave;
-                                        the cancelled id sent again; ``rst_n`` three more times while full lines
-                                        of many streams leave one a cycle; 600 lines after; ``trst_n`` alone in
-                                        traffic
+                                        the cancelled id sent again; ``rst_n`` three times, at the three phases,
+                                        while a response waits with ``rs_rsp_ready`` held low through the reset
+                                        and 20 cycles after it: ``rs_rsp_valid`` low from the second edge of the
+                                        reset on, the lookup cancelled, its id answered when sent again;
+                                        ``rst_n`` three more times while full lines of many streams leave one a
+                                        cycle; 600 lines after; ``trst_n`` alone in traffic
 ``+test=tap``                   18,900  Capture-IR, IDCODE after ``trst_n`` and by instruction, BYPASS and an
                                         unused code; a run with traffic; ``trst_n`` alone in traffic, status kept;
                                         ``trst_n`` during a run; ``rst_n`` during a run (status cleared, a run bit
@@ -208,7 +211,8 @@ S2   ``+test=reset``: a hit waiting in a slot at the reset is cancelled, its id 
 S3   line and stream order checks in every run
 S4   the mesh stop model pairs request and data beats by cycle and never by tag; tags repeat in every run
 S6   ``+test=reset``: resets at three phases of the cycle; east valids do not change between the fall of ``rst_n``
-     and the next edge; request and data beats stay paired
+     and the next edge; request and data beats stay paired; a response held by ``rs_rsp_ready`` low is withdrawn
+     by the reset's first edge and not offered again
 ==== =============================================================================================================
 
 Limits of the checks
@@ -220,4 +224,14 @@ Limits of the checks
 * The bench allows 32 cycles from the TAP's Update-DR to the stop of the ingress at a BIST start, and 6,000 cycles to
   the end of a run. The specification states neither.
 * A beat taken at the first edge after ``rst_n`` falls is treated as lost with the entries.
+* ``wcb_sync`` has three instances. A wrong reset value of its second stage shows at the ports only through the copy
+  of ``rst_n`` that clears the east-port controls (``u_port_sync``): with it the block keeps ``rs_rsp_valid`` high
+  through a reset that comes while a response waits for ``rs_rsp_ready``, which the reset run's response case fails.
+  In the other two instances no output can show it. The BIST run synchronizer (``u_run_sync``) is cleared by the core
+  reset like the BIST engine. Its second stage leaves the wrong value at the first edge after the release, and the
+  engine ignores the start until the fourth; in scan mode the start is held low. The TAP's status
+  synchronizer (``u_status_sync``) feeds only the status filter, which is cleared by ``trst_n`` with it and takes a
+  value only when two successive samples agree; the wrong value stands at the synchronizer's output in reset and
+  until the first ``tck`` edge after it, so it is sampled once at most, and the filter's output is as without it in every
+  cycle. These two are argued from the RTL here, not proved by a tool.
 * The scoreboard is the reference for random traffic. The Python model is tied to the bench through the directed cases.

@@ -2093,6 +2093,45 @@ module wcb_tb;
       wait_idle("after core reset");
     end
 
+    // A reset while a response waits for rs_rsp_ready, which the fabric holds low through the
+    // reset and for 20 cycles after it. The synchronized copy of rst_n clears rs_rsp_valid at
+    // the first edge of the reset (the monitor's reset window checks it from the second edge),
+    // it stays low after the reset, and the lookup is cancelled, so its id is free again.
+    for (int round = 0; round < 3; round++) begin
+      planted = {8'h74, 24'($urandom), 8'(round)};
+      waiting = lookups.size();
+      waiting_id = free_id();
+      response_ready_pct = 0;
+      probe(planted, waiting_id);
+      a = cycle;
+      while (!(rs_rsp_valid === 1'b1 && lookups.size() > waiting)) begin
+        if (cycle - a > 100) begin
+          fail("no response offered within 100 cycles of a lookup to an idle line");
+          break;
+        end
+        tick();
+      end
+      tick(2 + round);
+      if (rs_rsp_valid !== 1'b1 || lookups[waiting].state != 0)
+        fail("the response offered with rs_rsp_ready low was not held until the reset");
+      core_reset(3 + round, phases[round]);
+      for (int i = 0; i < 20; i++) begin
+        if (rs_rsp_valid !== 1'b0) begin
+          fail($sformatf("rs_rsp_valid is %b %0d cycles after a core reset that came while a response waited, rs_rsp_ready held low",
+                         rs_rsp_valid, i));
+          break;
+        end
+        tick();
+      end
+      if (lookups[waiting].state != 3)
+        fail("the lookup whose response waited at the core reset was not cancelled");
+      response_ready_pct = 100;
+      probe(planted, waiting_id);
+      wait_idle("a lookup after a reset that cancelled its response");
+      if (lookups[lookups.size() - 1].id != waiting_id || lookups[lookups.size() - 1].state != 2)
+        fail("the id whose response was cancelled by the core reset was not answered when sent again");
+    end
+
     // A reset while lines stream out, one a cycle, on many streams: the east fields must
     // hold while the valids fall.
     for (int round = 0; round < 3; round++) begin
